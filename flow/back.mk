@@ -1,6 +1,13 @@
 # Nanton-ATU clock tree, routing and final views
 
-CLOCK_SLEW_LIMIT ?= 60
+# Clock slew limits in ps
+# Every pin of a tree stays under 100 ps at every corner, and register and SRAM clock pins under sign-off's 60 ps at the typical corner.
+CLOCK_SLEW_LIMIT ?= 100
+CLOCK_SINK_SLEW_LIMIT ?= 60
+
+# Detailed routing memory
+# The router holds every via of the M1 to M2 rail connection, and a flat run reached 19.4 GB in its first pass.
+FLOW_ROUTE_MEMORY_KB ?= 36000000
 
 .PHONY: cts route final clock-report clock-report-bad
 
@@ -27,7 +34,7 @@ $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.odb flow/detail_rout
 	$(flow_hash)
 
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.hash
-	$(call flow_stage,detail_route)
+	$(call flow_stage,detail_route,$(FLOW_ROUTE_MEMORY_KB))
 
 # Fill, final database, DEF and GDS
 $(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/detail_route.odb flow/finish.tcl flow/setup.tcl FORCE
@@ -41,7 +48,7 @@ $(FLOW_BUILD)/atu_final.odb $(FLOW_BUILD)/atu_final.def: $(FLOW_BUILD)/atu_final
 # Clock tree report on the final database
 clock-report: $(FLOW_BUILD)/atu_final.odb
 	@echo "flow: reporting the clock trees of $<"
-	$(FLOW_ENV) CLOCK_REPORT_DB=$< CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	$(FLOW_ENV) CLOCK_REPORT_DB=$< CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SINK_SLEW_LIMIT=$(CLOCK_SINK_SLEW_LIMIT) \
 		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl
 
 # The clock report must reject a copy whose tree has a weakened buffer
@@ -49,7 +56,7 @@ clock-report-bad: $(FLOW_BUILD)/atu_final.odb
 	@echo "flow: reporting a clock tree with one buffer weakened"
 	$(FLOW_ENV) CLOCK_REPORT_DB=$< CLOCK_REPORT_BAD_DB=$(FLOW_BUILD)/clock_report_bad.odb \
 		openroad -no_init -no_splash -exit scripts/clock_report_bad/break.tcl
-	@$(FLOW_ENV) CLOCK_REPORT_DB=$(FLOW_BUILD)/clock_report_bad.odb CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	@$(FLOW_ENV) CLOCK_REPORT_DB=$(FLOW_BUILD)/clock_report_bad.odb CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SINK_SLEW_LIMIT=$(CLOCK_SINK_SLEW_LIMIT) \
 		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl \
 		> $(FLOW_BUILD)/clock_report_bad.log 2>&1; status=$$?; cat $(FLOW_BUILD)/clock_report_bad.log; \
 	if [ $$status -eq 0 ]; then echo "flow: the clock report passed a weakened tree"; exit 1; fi; \

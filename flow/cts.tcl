@@ -226,18 +226,15 @@ detailed_placement
 estimate_parasitics -placement
 puts "flow: $moved clock buffers moved to the middle of their loads"
 
-# Hang the SRAM gates on the register tree
-# An SRAM input needs 68 ps of hold at the fast corner and the fastest launching flop gives 25 ps, so the SRAM clock must lead the flops that drive its inputs by at least 43 ps.
-# The target is a lead of 50 ps over the earliest of them. Each gate gets a branch buffer beside its tap, so the wire out to the gate loads neither the tap nor the registers under it.
-# The tap is the ungated tree net whose fast arrival plus the branch delay comes closest, with 0.2 ps charged for each micron from the gate.
-# The branch delay is first taken as 45 ps and then measured, and the tap is chosen again while the lead is under 46 or over 58 ps.
+# Branch buffers
+# A branch is a clock buffer of its own that drives some loads from a chosen net of the ungated core_clk tree.
+# The tap is the net whose arrival, plus the branch delay, brings the measured pin closest to the target, with 0.2 ps charged for each micron from the loads.
+# The branch delay is first guessed and then measured, and the tap is chosen again while the measured arrival is more than 8 ps early or 4 ps late.
+# A branch never taps the nets of the leaves that it drives, which would close a loop.
 set tree_drivers [tree_buffers core_clk 0]
-set sram_lead 50.0
-set lead_low 46.0
-set lead_high 58.0
 set distance_charge [expr {0.2 / $dbu}]
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
-proc fast_arrival {pin} { get_property $pin arrival_min_rise }
+set branch_index 0
 proc nearest_pin {net x y} {
   set best ""
   foreach iterm [$net getITerms] {
@@ -247,12 +244,111 @@ proc nearest_pin {net x y} {
   }
   return $best
 }
-proc place_branch {branch x y} {
-  $branch setLocation [expr {$x - $x % $::site_height}] [expr {$y - $y % $::site_height}]
-  $branch setPlacementStatus PLACED
+proc add_branch {kind loads} {
+  set block [ord::get_db_block]
+  set name ${kind}_clock_branch_$::branch_index
+  incr ::branch_index
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} { $load disconnect }
+    $load connect $net
+  }
+  return $branch
 }
+proc hang_branch {branch measured target side loads_x loads_y branch_delay {avoid {}}} {
+  set property [expr {$side eq "early" ? "arrival_min_rise" : "arrival_max_rise"}]
+  set input [lindex [lmap iterm [$branch getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set tap_arrivals [lmap driver $::tree_drivers {get_property [sta_pin $driver] $property}]
+  set tried $avoid
+  set chosen ""
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set best ""
+    foreach driver $::tree_drivers arrival $tap_arrivals {
+      if {$driver in $tried} continue
+      lassign [nearest_pin [$driver getNet] $loads_x $loads_y] distance tap_x tap_y
+      set error [expr {abs($arrival + $branch_delay - $target) + $::distance_charge * $distance}]
+      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $driver $arrival $tap_x $tap_y] }
+    }
+    lassign $best error driver arrival tap_x tap_y
+    lappend tried $driver
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect [$driver getNet]
+    $branch setLocation [expr {$tap_x - $tap_x % $::site_height}] [expr {$tap_y - $tap_y % $::site_height}]
+    $branch setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set reached [get_property $measured $property]
+    if {$chosen eq "" || abs($reached - $target) < abs([lindex $chosen 1] - $target)} {
+      set chosen [list $driver $reached $tap_x $tap_y]
+    }
+    if {$reached >= $target - 8.0 && $reached <= $target + 4.0} break
+    set branch_delay [expr {$reached - $arrival}]
+  }
+  lassign $chosen driver reached tap_x tap_y
+  if {[$input getNet] ne [$driver getNet]} {
+    $input disconnect
+    $input connect [$driver getNet]
+    $branch setLocation [expr {$tap_x - $tap_x % $::site_height}] [expr {$tap_y - $tap_y % $::site_height}]
+    estimate_parasitics -placement
+  }
+  list [[$driver getNet] getName] $reached
+}
+
+# Bring the late port registers to the mean
+# Registers that capture from an input or launch to an output must lie within 5% of the period of the mean arrival, and the far corners come out late, the response capture most.
+# The late leaves under one parent net get one branch, hung higher up the tree so that their port registers reach the mean at the slow corner.
+# Only leaves of the ungated tree move, since a leaf under a clock gate must keep its gate.
+set port_registers {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  if {[$end is_path_delay] || ![$end is_check]} continue
+  dict set port_registers [get_full_name [[$end target_clk_path] pin]] 1
+}
+foreach start [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[get_property $start is_register_clock]} { dict set port_registers [get_full_name $start] 1 }
+}
+set late_arrivals [lmap pin [all_registers -clock [get_clocks core_clk] -clock_pins] {get_property $pin arrival_max_rise}]
+set mean_arrival [expr {[tcl::mathop::+ {*}$late_arrivals] / [llength $late_arrivals]}]
+set lateness {}
+foreach name [dict keys $port_registers] {
+  set pin [get_pins $name]
+  if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_property $clock full_name}]} continue
+  set leaf [[sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]] getInst]
+  if {![is_buffer $leaf]} continue
+  dict lappend lateness $leaf [expr {[get_property $pin arrival_max_rise] - $mean_arrival}]
+}
+set ungated_nets [lmap driver $tree_drivers {[$driver getNet] getName}]
+set late_leaves {}
+dict for {leaf values} $lateness {
+  set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {$average <= 15.0} continue
+  set input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  if {[[$input getNet] getName] ni $ungated_nets} continue
+  dict lappend late_leaves [[$input getNet] getName] [list $input $average]
+}
+dict for {parent entries} $late_leaves {
+  set inputs [lmap entry $entries {lindex $entry 0}]
+  set average [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+  set measured [sta_pin [lindex $inputs 0]]
+  set target [expr {[get_property $measured arrival_max_rise] - $average}]
+  set x [expr {[tcl::mathop::+ {*}[lmap input $inputs {lindex [pin_center $input] 0}]] / [llength $inputs]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap input $inputs {lindex [pin_center $input] 1}]] / [llength $inputs]}]
+  set outputs [lmap input $inputs {lindex [lmap iterm [[$input getInst] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]}]
+  set branch [add_branch port $inputs]
+  lassign [hang_branch $branch $measured $target late $x $y 35.0 $outputs] tap reached
+  puts [format "flow: %d leaves of port registers %.1f ps late move from %s to a branch on %s, %.1f ps from the target" \
+    [llength $inputs] $average $parent $tap [expr {$reached - $target}]]
+}
+set tree_drivers [tree_buffers core_clk 0]
+
+# Hang the SRAM gates on the register tree
+# An SRAM input needs 68 ps of hold at the fast corner and the fastest launching flop gives 25 ps, so the SRAM clock must lead the flops that drive its inputs by at least 43 ps.
+# The target is a lead of 50 ps over the earliest of them at the fast corner. The branch sits beside its tap, so the wire out to the gate loads neither the tap nor the registers under it.
+set sram_lead 50.0
 set sram_report {}
-set branch_index 0
 foreach entry $sram_gates {
   lassign $entry gate_pin macro_pin
   set gate_iterm [sta::sta_to_db_pin $gate_pin]
@@ -262,56 +358,14 @@ foreach entry $sram_gates {
   set data_pins [lmap pin [get_pins -of_objects [get_cells -of_objects $macro_pin] -filter "direction==input"] {expr {[is_clock_pin $pin] ? [continue] : $pin}}]
   set launch_arrivals {}
   foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
-    if {[get_property $start is_register_clock]} { lappend launch_arrivals [fast_arrival $start] }
+    if {[get_property $start is_register_clock]} { lappend launch_arrivals [get_property $start arrival_min_rise] }
   }
   set earliest [tcl::mathfunc::min {*}$launch_arrivals]
-  set target [expr {$earliest - $sram_lead}]
 
-  # Add the branch buffer
-  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] sram_clock_branch_$branch_index]
-  set branch_net [odb::dbNet_create $block sram_clock_branch_$branch_index]
-  incr branch_index
-  $branch_net setSigType CLOCK
-  foreach iterm [$branch getITerms] {
-    if {[$iterm isOutputSignal]} { $iterm connect $branch_net }
-    if {[$iterm isInputSignal]} { set branch_input $iterm }
-  }
-  $gate_iterm connect $branch_net
-
-  # Choose the tap
-  set tap_arrivals [lmap driver $tree_drivers {fast_arrival [sta_pin $driver]}]
-  set branch_delay 45.0
-  set tried {}
-  set chosen ""
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set best ""
-    foreach driver $tree_drivers arrival $tap_arrivals {
-      if {$driver in $tried} continue
-      lassign [nearest_pin [$driver getNet] $gate_x $gate_y] distance tap_x tap_y
-      set error [expr {abs($arrival + $branch_delay - $target) + $distance_charge * $distance}]
-      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $driver $arrival $tap_x $tap_y] }
-    }
-    lassign $best error driver arrival tap_x tap_y
-    lappend tried $driver
-    if {[$branch_input getNet] ne "NULL"} { $branch_input disconnect }
-    $branch_input connect [$driver getNet]
-    place_branch $branch $tap_x $tap_y
-    estimate_parasitics -placement
-    set lead [expr {$earliest - [fast_arrival $macro_pin]}]
-    if {$chosen eq "" || abs($lead - $sram_lead) < abs([lindex $chosen 1] - $sram_lead)} {
-      set chosen [list $driver $lead $tap_x $tap_y]
-    }
-    if {$lead >= $lead_low && $lead <= $lead_high} break
-    set branch_delay [expr {$earliest - $lead - $arrival}]
-  }
-  lassign $chosen driver lead tap_x tap_y
-  if {[$branch_input getNet] ne [$driver getNet]} {
-    $branch_input disconnect
-    $branch_input connect [$driver getNet]
-    place_branch $branch $tap_x $tap_y
-    estimate_parasitics -placement
-  }
-  lappend sram_report [format "%-40s lead %5.1f ps over %d flops, tap %s" [get_full_name $macro_pin] $lead [llength $launch_arrivals] [[$driver getNet] getName]]
+  # Hang the gate
+  set branch [add_branch sram [list $gate_iterm]]
+  lassign [hang_branch $branch $macro_pin [expr {$earliest - $sram_lead}] early $gate_x $gate_y 45.0] tap reached
+  lappend sram_report [format "%-40s lead %5.1f ps over %d flops, tap %s" [get_full_name $macro_pin] [expr {$earliest - $reached}] [llength $launch_arrivals] $tap]
 }
 foreach line $sram_report { puts "flow: $line" }
 
@@ -327,13 +381,13 @@ report_cts
 report_scene_slacks
 
 # Repair setup and hold
-# Setup is worst at the slow corner and hold at the fast one. Hold keeps 10 ps in hand for the difference between these estimates and the extracted wires.
+# Setup is worst at the slow corner and hold at the fast one. Hold keeps 5 ps in hand for the difference between these estimates and the extracted wires, and is repaired again at global route.
 # The HB delay cells are freed for hold alone, since one of them replaces two or three of the smallest buffers on a scan path.
 set old_names [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]]
 repair_timing -setup -verbose
 unset_dont_use [get_lib_cells */HB*]
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*]
 check_sram_clocks
 puts "flow: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"

@@ -25,8 +25,8 @@ write_def $build/atu_final.def
 puts "flow: wrote $build/atu_final.odb and $build/atu_final.def"
 
 # Stream the GDS
-# KLayout reads the DEF with a run-time copy of the platform's technology file, whose LEF paths count from the DEF's folder; a LEF it cannot find only costs a warning and the vias.
-# Cells stay instances of the kit's GDS. The SRAM macros have no layout and stay empty.
+# KLayout reads the DEF with a run-time copy of the platform's technology file and layer map. Its LEF paths must count from the DEF's folder, since a LEF that it cannot find costs only a warning and the vias.
+# Cells stay instances of the kit's GDS, and pins go on the map's pin datatype. The SRAM macros have no layout and stay empty.
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt $::env(FLOW_VT) {
   lappend lef_files [glob $platform/lef/asap7sc7p5t_28_[dict get {LVT L SLVT SL RVT R} $vt]_1x_*.lef]
@@ -35,7 +35,8 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46} {
   lappend lef_files $platform/lef/$macro.lef
 }
 set gds_files [lmap vt $::env(FLOW_VT) {glob $platform/gds/asap7sc7p5t_28_[dict get {LVT L SLVT SL RVT R} $vt]_*.gds}]
-exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt --output $build/atu_final.lyt \
   --lef-files {*}$lef_files --reference-dir $build
 set ::env(GDS_ALLOW_EMPTY) {fake.*}

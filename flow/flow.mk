@@ -36,7 +36,7 @@ endef
 # Memory is capped so that a runaway stage stops instead of taking the machine.
 define flow_stage
 	@echo "flow: running $(1)"
-	ulimit -v $(FLOW_MEMORY_KB); $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/$(1).log -exit flow/$(1).tcl
+	ulimit -v $(or $(2),$(FLOW_MEMORY_KB)); $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/$(1).log -exit flow/$(1).tcl
 endef
 
 .PHONY: synth floorplan pdn place flow-ci timing-place floorplan-check floorplan-check-bad FORCE

@@ -72,10 +72,11 @@ proc gather_into_fences {old_names} {
 }
 
 # Adjust the layers
-# M2 loses half its tracks to cell pins and M3 a third to the pin escapes, so the router plans them at that capacity. The upper layers keep the platform's 0.25.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
+# M2 carries the pin escapes of the dense rows, so the router plans it at 60% of its tracks.
+# The other layers keep less than the platform's 0.25, which left overflows over the host pins and the west end of the response fence.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # Route
 global_route -congestion_iterations 50 -congestion_report_file $build/global_route_congestion.rpt -verbose
@@ -116,7 +117,7 @@ repair_design
 repair_timing -setup -verbose
 unset_dont_use [get_lib_cells */HB*]
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*]
 puts "flow: hold repair after global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 puts "flow: [gather_into_fences $old_names] repair cells join the response fence"

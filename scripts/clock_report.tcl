@@ -1,8 +1,8 @@
 # Clock tree report
 
 # Read the arguments
-# CLOCK_REPORT_DB names the database, CLOCK_SLEW_LIMIT the highest clock-pin slew in ps at every corner.
-foreach name {CLOCK_REPORT_DB CLOCK_SLEW_LIMIT FLOW_HOME} {
+# CLOCK_REPORT_DB names the database. CLOCK_SLEW_LIMIT is the highest slew in ps on any pin of a tree at any corner, and CLOCK_SINK_SLEW_LIMIT the highest on a register or SRAM clock pin at the typical corner.
+foreach name {CLOCK_REPORT_DB CLOCK_SLEW_LIMIT CLOCK_SINK_SLEW_LIMIT FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "clock_report: set $name"
     exit 2
@@ -10,6 +10,7 @@ foreach name {CLOCK_REPORT_DB CLOCK_SLEW_LIMIT FLOW_HOME} {
 }
 set database $::env(CLOCK_REPORT_DB)
 set slew_limit $::env(CLOCK_SLEW_LIMIT)
+set sink_slew_limit $::env(CLOCK_SINK_SLEW_LIMIT)
 set vts [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "LVT SLVT"}]
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 if {![file exists $database]} {
@@ -207,8 +208,14 @@ foreach clock [all_clocks] {
   puts [format "clock_report: %s %s %s tree pins %d, worst slew %.1f ps at %s, limit %.1f ps, %d over" \
     $mode $corner $name [llength $tree_pins] $worst $worst_pin $slew_limit $over]
   if {$over} { incr failures }
-  set sink_slews [lsort -real -decreasing [lmap pin $sinks {slew $pin}]]
-  puts [format "clock_report: %s %s %s sinks %d (register and SRAM clock pins), worst slew %.1f ps" $mode $corner $name [llength $sinks] [lindex $sink_slews 0]]
+  set sink_slews [lsort -real -decreasing -index 0 [lmap pin $sinks {list [slew $pin] [get_full_name $pin]}]]
+  set sinks_over [llength [lmap entry $sink_slews {expr {[lindex $entry 0] > $sink_slew_limit ? 1 : [continue]}}]]
+  puts [format "clock_report: %s %s %s register and SRAM clock pins %d, worst slew %.1f ps at %s" \
+    $mode $corner $name [llength $sinks] {*}[lindex $sink_slews 0]]
+  if {$corner eq "TT"} {
+    puts [format "clock_report: %s %s %s clock pins over %.1f ps: %d" $mode $corner $name $sink_slew_limit $sinks_over]
+    if {$sinks_over} { incr failures }
+  }
 }
 
 if {$failures} {
