@@ -23,6 +23,7 @@ model:
 
 -include flow/flow.mk
 -include flow/back.mk
+-include flow/views.mk
 -include scripts/checks.mk
 
 # Constraints and taps on the placed database

@@ -149,3 +149,57 @@ up the west half of its strip and down the east half, so that it starts and
 ends at the south edge. No chain ends on the first stage of a synchronizer. SDFH
 drives only QN, so every stage inverts. ``build/flow/scan_chains.txt`` lists
 each chain in shift order.
+
+Hand-off views
+--------------
+
+Run ``make views`` once the finish stage has written ``build/flow/atu_final.odb``.
+It writes the views that chip integration reads into ``build/flow/views/``. The
+GDS is the finish stage's ``build/flow/atu_final.gds``.
+
+==================================  ===============================================
+File                                Content
+==================================  ===============================================
+``atu.lef``                         Abstract with every signal pin and the M9
+                                    supply straps as pins
+``atu.v``                           Netlist without supply pins, fillers or taps
+``atu_pg.v``                        Netlist with supply pins and every cell, for LVS
+``atu_SS.lib``, ``atu_TT.lib``,     Timing models in functional mode
+``atu_FF.lib``
+``atu_SS.spef``, ``atu_TT.spef``,   Extracted parasitics
+``atu_FF.spef``
+``atu.sdc``, ``atu_func.sdc``,      The constraints, as the flow and sign-off read
+``atu_shift.sdc``                   them
+==================================  ===============================================
+
+The abstract is written with ``-bloat_occupied_layers``, so that every layer the
+block uses is obstructed over the whole block and the top routes nothing through
+it. The reserved stripes on M7 are then cut out of the M7 obstruction, because
+the chip mesh runs in them over the block. The default abstract would not serve
+here. It obstructs only the block's own shapes with a margin, which leaves gaps
+in the lower layers, and it copies the block's M7 routing obstructions, which
+closes the stripes.
+
+Each timing model is written in an OpenROAD session of its own that reads only
+its corner's Liberty. With several corners loaded, the fast model would get the
+slow corner's clock-to-output. The session extracts the parasitics with the
+kit's OpenRCX rules, reads them back and then reads
+``constraints/atu_func.sdc`` with propagated clocks and both test pins held low.
+The kit has one set of extraction rules, so the three SPEF files are the same.
+
+``write_timing_model`` adds the delay of the SDC's driving cell to every arc,
+the clock insertion delay included, and the top would count it a second time.
+The session therefore ignores ``set_driving_cell`` while it reads the SDC, and
+the constraint files keep the driving cell for the flow and sign-off. The models
+carry no derating either, because ``write_timing_model`` sets the SDC's derates
+aside, and the top applies its own. The SRAM Liberty exists only at the typical
+corner, so the SRAM timing in the SS and FF models is an estimate. In
+functional mode ``scan_en`` and ``test_mode`` are constant and have no arcs.
+
+The copies of the constraints source ``/opt/signoff/sdc.tcl``, which places the
+port budgets at the mean clock arrival. Set ``::clock_tree_built`` to 1 before
+you read them against the routed block.
+
+A database without routed wires, such as the clock tree's, gets placement
+estimates in place of extraction, and each timing session warns about it. Such
+views serve only a trial at the top.

@@ -336,7 +336,7 @@ dict for {parent entries} $late_leaves {
   set target [expr {[get_property $measured arrival_max_rise] - $average}]
   set x [expr {[tcl::mathop::+ {*}[lmap input $inputs {lindex [pin_center $input] 0}]] / [llength $inputs]}]
   set y [expr {[tcl::mathop::+ {*}[lmap input $inputs {lindex [pin_center $input] 1}]] / [llength $inputs]}]
-  set outputs [lmap input $inputs {lindex [lmap iterm [[$input getInst] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]}]
+  set outputs [lmap input $inputs {lindex [lmap iterm [[$input getInst] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0}]
   set branch [add_branch port $inputs]
   lassign [hang_branch $branch $measured $target late $x $y 35.0 $outputs] tap reached
   puts [format "flow: %d leaves of port registers %.1f ps late move from %s to a branch on %s, %.1f ps from the target" \
