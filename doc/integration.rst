@@ -2,13 +2,13 @@ Nanton-ATU integration notes
 ============================
 
 Nanton-ATU is delivered as one flat hard block, ``atu``, for each GPU link of
-the CPU. The block is about 166 x 207 um, taller than wide, and holds about
-50,000 cells and 10 SRAM macros. It uses M1 to M7 for signals, leaves a third
+the CPU. The block is 165.024 x 206.280 um, taller than wide, and holds about
+55,000 cells and 10 SRAM macros. It uses M1 to M7 for signals, leaves a third
 of M7 to the chip mesh, and has its power grid on M8 and M9. Two revisions
 ship from the same RTL. The base revision has no pins on the east edge, and
 revision B moves the host response bus there for the planned move of the host
-home agent. The outline is an estimate until RTL freeze, as *Nanton-ATU design
-specification*, section "Floorplan", explains. The ports and their protocols
+home agent. The outline is fixed, as *Nanton-ATU design
+specification*, section "RTL freeze", gives it. The ports and their protocols
 are specified in *Nanton-ATU interface*.
 
 These notes are a first version. Figures that rest on typical-only SRAM

@@ -14,7 +14,7 @@ the SS corner, with about 50,000 standard cells and 10 SRAM macros.
 
 What you see at the ports and in the registers is specified in *Nanton-ATU
 interface* and is not repeated here. Cell counts come from the first
-synthesis. Sizes that do not come from a LEF are estimates until RTL freeze.
+synthesis.
 
 Units
 -----
@@ -451,11 +451,11 @@ Macro                   Size             Count  Area
 Total                                    10     9,193.0 um\ :sup:`2`
 ======================  ===============  =====  ======================
 
-With about 8,000 um\ :sup:`2` of cells and taps (an estimate, to be replaced
-by the synthesized figure), the core needs 2 x 17,193 = 34,386 um\ :sup:`2`.
-At 1.25:1 that is 165.9 x 207.3 um, which is placed as 166.0 x 207.4 um (3,074
-sites by 768 rows). The regions below are estimates, and the trial placement
-settles them.
+With the 7,197.4 um\ :sup:`2` of cells and taps that synthesis gives, the
+core needs 2 x 16,390 = 32,780 um\ :sup:`2`, less the taps that a smaller
+core needs. At 1.25:1 that is placed as 161.568 x 201.960 um, the frozen
+outline of section "RTL freeze". The regions below were settled by the trial
+placements.
 
 ==============  ====================  =============================================
 Region          Place                 Contents
@@ -486,8 +486,7 @@ Ring strip      South, about 14 um    Ring node, registers, counters
 ==============  ====================  =============================================
 
 Macros lie on the placement grid with halos for taps and hold buffers, and
-soft blockages cover the channel mouths. When the synthesized area replaces
-the estimate, you recompute the outline by the same rule before RTL freeze.
+soft blockages cover the channel mouths.
 The regfile write masks are tied high, because all writes are whole entries.
 
 Device pins are on the west edge, host pins on the north edge, and ring, scan,
@@ -565,7 +564,21 @@ Completion output      The output register is in the device band at the west
 RTL freeze
 ----------
 
-The first synthesis has set ``NUM_WALKERS`` to 24. The outline is fixed at
-RTL freeze, once the synthesized cell area has replaced the estimate in
-section "Floorplan", and it then joins the sign-off limits. RTL freeze has not
-been declared yet.
+The RTL is frozen at commit e62eb81. From here on an RTL change needs a reason
+from a report, a review or a failing test, and its commit gives that reason.
+``NUM_WALKERS`` is 24, set by the first synthesis.
+
+The outline is fixed with it. Synthesis gives 7,020.8 um\ :sup:`2` of cells
+and 176.6 um\ :sup:`2` of taps, so with the 9,193.0 um\ :sup:`2` of macros the
+rule of section "Floorplan" gives the outline below (run r04).
+
+=========  ==================  ===================  ========================
+Area       Width (um)          Height (um)          Area (um\ :sup:`2`)
+=========  ==================  ===================  ========================
+Die        165.024             206.280              34,041.2
+Core       161.568             201.960              32,630.3
+=========  ==================  ===================  ========================
+
+The core is 2,992 sites of 0.054 um wide and 748 rows of 0.270 um tall, at 50.2%
+utilization and an aspect of 1.2500. The die adds 1.728 um on the west and
+east and 2.160 um on the south and north for the pin and tap clearance.
