@@ -40,7 +40,7 @@ power-sources: build/flow/atu_power.toml
 # Whole sign-off of the routed block, then the own checks
 signoff: final build/flow/atu_power.toml
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks clock-report clock-report-bad
+	$(MAKE) own-checks clock-report clock-report-bad floorplan-check-final floorplan-check-final-bad
 
 clean:
 	rm -rf build/flow build/signoff

@@ -39,7 +39,7 @@ define flow_stage
 	ulimit -v $(or $(2),$(FLOW_MEMORY_KB)); $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/$(1).log -exit flow/$(1).tcl
 endef
 
-.PHONY: synth floorplan pdn place flow-ci timing-place floorplan-check floorplan-check-bad FORCE
+.PHONY: synth floorplan pdn place flow-ci timing-place floorplan-check floorplan-check-bad floorplan-check-final floorplan-check-final-bad FORCE
 FORCE:
 
 synth: $(FLOW_BUILD)/synth.odb
@@ -117,6 +117,23 @@ $(FLOW_BUILD)/atu_place.odb: $(FLOW_BUILD)/scan_stitch.odb
 floorplan-check: $(FLOW_BUILD)/scan_stitch.odb
 	@echo "flow: checking the floorplan of $(FLOW_BUILD)/scan_stitch.odb"
 	$(FLOW_ENV) FLOORPLAN_DB=$(FLOW_BUILD)/scan_stitch.odb openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/floorplan_check.tcl
+
+# Floorplan and scan targets on the final layout
+floorplan-check-final: $(FLOW_BUILD)/atu_final.odb
+	@echo "flow: checking the floorplan of $<"
+	$(FLOW_ENV) FLOORPLAN_STAGE=final FLOORPLAN_DB=$< openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/floorplan_check.tcl
+
+# The final check must reject a copy whose chain 7 forks past a bypassed flop
+floorplan-check-final-bad: $(FLOW_BUILD)/atu_final.odb
+	@echo "flow: checking a final layout with one flop of chain 7 bypassed"
+	SCAN_DB=$< SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt SCAN_BAD_DB=$(FLOW_BUILD)/floorplan_final_bad.odb \
+		openroad -no_init -no_splash -exit tests/cases/scan_shift_bad/bypass.tcl
+	@FLOORPLAN_STAGE=final FLOORPLAN_DB=$(FLOW_BUILD)/floorplan_final_bad.odb openroad -no_init -no_splash -exit scripts/floorplan_check.tcl \
+		> $(FLOW_BUILD)/floorplan_final_bad.log 2>&1; status=$$?; grep "^FAIL" $(FLOW_BUILD)/floorplan_final_bad.log; \
+	if [ $$status -eq 0 ]; then echo "flow: the final check passed a bypassed flop"; exit 1; fi; \
+	grep -q "^FAIL scan_chains: .*chain 7 forks" $(FLOW_BUILD)/floorplan_final_bad.log \
+		|| { echo "flow: the final check failed for another reason"; exit 1; }; \
+	echo "flow: the final check rejected the bypassed flop"
 
 # The floorplan check must reject a copy with one pin and one way out of plan
 floorplan-check-bad: $(FLOW_BUILD)/scan_stitch.odb

@@ -5,6 +5,7 @@ if {![info exists ::env(FLOORPLAN_DB)] || ![file exists $::env(FLOORPLAN_DB)]} {
   exit 2
 }
 set revision [expr {[info exists ::env(FLOORPLAN_REVISION)] ? $::env(FLOORPLAN_REVISION) : "base"}]
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placement"}]
 read_db $::env(FLOORPLAN_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -43,7 +44,11 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100 * $area / ($core_width * $core_height)}]
-verdict utilization [expr {abs($utilization - 50) <= 1}] [format "%.1f%% of the core at the floorplan, target 50%%" $utilization]
+if {$stage eq "final"} {
+  puts [format "SKIP utilization: %.1f%% of the core with the tree and repair cells; the 50%% target is the starting figure and is judged on the placed database" $utilization]
+} else {
+  verdict utilization [expr {abs($utilization - 50) <= 1}] [format "%.1f%% of the core at the floorplan, target 50%%" $utilization]
+}
 
 # Outline
 set core_aspect [expr {$core_height / $core_width}]
@@ -314,6 +319,33 @@ proc flop_driver {iterm} {
   }
   return ""
 }
+# Follow a scan path through the hold and repair buffers on it
+# Returns the next SI pin's instance, or the scan_out port, or nothing.
+proc scan_successor {net} {
+  set visited {}
+  set nets [list $net]
+  set found {}
+  while {[llength $nets] && [llength $visited] < 256} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net in $visited} continue
+    lappend visited $net
+    foreach bterm [$net getBTerms] { lappend found [list port [$bterm getName] $net] }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $net]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
 set scan_flops [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 set chained [dict create]
 set lengths {}
@@ -321,14 +353,18 @@ set chain_faults {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set planned [expr {$chain < 15 ? "core_clk" : "ring_clk"}]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set length 0
   set last ""
+  set reached_out 0
   while {1} {
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    set stages 0
+    foreach successor [scan_successor $net] {
+      lassign $successor kind object
+      if {$kind eq "flop"} { set next $object; incr stages }
+      if {$kind eq "port" && $object eq "scan_out\[$chain\]"} { set reached_out 1; incr stages }
     }
+    if {$stages > 1} { lappend chain_faults "chain $chain forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]" }
     if {$next eq ""} break
     if {[dict exists $chained $next]} { lappend chain_faults "chain $chain loops"; break }
     dict set chained $next $chain
@@ -338,7 +374,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$next findITerm QN] getNet]
     if {$net eq "NULL"} break
   }
-  if {$last eq "" || $net ne $out_net} { lappend chain_faults "chain $chain does not reach scan_out\[$chain\]" }
+  if {$last eq "" || !$reached_out} { lappend chain_faults "chain $chain does not reach scan_out\[$chain\]" }
   if {$last ne ""} {
     set driver [flop_driver [$last findITerm D]]
     if {$driver ne "" && [clock_port [$driver findITerm CLK]] ne $planned} {
