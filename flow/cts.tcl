@@ -246,10 +246,9 @@ proc nearest_pin {net x y} {
 }
 proc add_branch {kind loads} {
   set block [ord::get_db_block]
-  set name ${kind}_clock_branch_$::branch_index
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] ${kind}_clock_branch_$::branch_index]
+  set net [odb::dbNet_create $block ${kind}_branch_clock_$::branch_index]
   incr ::branch_index
-  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
-  set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   foreach iterm [$branch getITerms] {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
