@@ -40,7 +40,7 @@
     "plusargs": [
       "+test=workload",
       "+test=walks",
-      "+test=parity +fakeram_256x128_flip=200",
+      "+test=parity +fakeram_256x128_flip=200 +fakeregfile_32x46_flip=0 +fakeregfile_32x46_flip_count=32",
       "+test=limits",
       "+test=invalidate",
       "+test=ring",

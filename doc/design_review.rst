@@ -58,8 +58,8 @@ does not contain yet.
        reset, so a walker keeps a random read-pending bit and drives an
        unknown ``host_rd_valid`` afterwards.
      - Every gate enable includes the synchronized reset of its domain.
-     - Sign-off ``gatesim`` from random and all-ones starts. The four-state
-       Icarus run after reset is planned.
+     - Sign-off ``gatesim`` from random and all-ones starts, and the
+       four-state Icarus run after reset (``make xcheck``).
    * - R5
      - medium
      - Revision B moved every ``host_rsp_*`` pin, but only the 512-bit bus and
@@ -143,8 +143,8 @@ does not contain yet.
        installs the old pointer to a freed table in the WC.
      - Fixed. An invalidation that is not leaf-only marks every walk, WC
        probe and WC install stale, whatever its address.
-     - ``test=invalidate`` and ``test=random`` replace tables under
-       traffic. The directed case is planned in ``test=invalidate``.
+     - ``test=invalidate`` (a freed table pointer after a non-leaf
+       invalidation, at six timings) and ``test=random``
    * - C3
      - high
      - A 4 KB and a 2 MB entry over one address sit in one set after the
@@ -152,7 +152,8 @@ does not contain yet.
        merges the two PPNs.
      - Fixed. Q4 takes PPN, size and permissions from the lowest-numbered
        matching way alone.
-     - Planned in ``test=walks``
+     - ``test=walks`` (a 4 KB and a 2 MB entry over one address, four
+       trials)
    * - C4
      - high
      - A ring reset alone clears the generation while a read of generation 1
@@ -160,8 +161,8 @@ does not contain yet.
        for good.
      - Fixed. The generation is kept in core-clock flops that only a full
        reset clears.
-     - ``test=ring_reset`` holds a read across a ring reset at generation 0.
-       The same case after a core reset, at generation 1, is planned there.
+     - ``test=ring_reset`` holds a read and an invalidation across a ring
+       reset at generation 0 and again at generation 1.
    * - C5
      - high
      - After two core resets the generation is back at 0, and an old
@@ -178,8 +179,8 @@ does not contain yet.
        a half-loaded transfer or a short clock pulse.
      - Fixed. Each synchronizer is two asynchronously asserted flops and two
        ordinary flops, and the minimum reset length includes them.
-     - ``test=reset_min``, ``test=core_reset``, sign-off ``crossings``. The
-       four-state Icarus run is planned.
+     - ``test=reset_min``, ``test=core_reset``, sign-off ``crossings``, and
+       the four-state Icarus run (``make xcheck``)
    * - S1
      - high
      - An acknowledgment transferred in the cycles before the core reset
@@ -208,7 +209,9 @@ does not contain yet.
        ports is a full reset and less than 50 ns two separate resets. Between
        the two, the host and device are reset as for a full reset and the
        chip holds the overlap to 100 ns.
-     - Planned in ``test=reset_min`` (overlaps of 0, 30, 58 and 100 ns)
+     - ``test=reset_min`` (overlaps of 0, 22.5 and 45 ns in both orders, and
+       100 ns). Overlaps of 50 to 100 ns may be taken either way and are not
+       checked.
    * - S4
      - medium
      - A request waits in the request buffer with completion credits
@@ -217,8 +220,9 @@ does not contain yet.
        completion.
      - The epoch is taken, and its count raised, when the request is
        captured in Q0. The bound is 186 requests, under 255.
-     - Every run checks at each ``dev_inv`` that no earlier request is open.
-       The directed case is planned in ``test=limits``.
+     - Every run checks at each ``dev_inv`` that no earlier request is open,
+       and ``test=limits`` holds an invalidation behind 31 requests waiting
+       in the request buffer.
    * - S5
      - low
      - Fills at one slot in four interleave with purge steps at one slot in
@@ -268,8 +272,8 @@ does not contain yet.
      - A purge never starts in its invalidation's compare cycle, and the scan
        reads each set's flag when it reaches it. The queue write and read put
        the start at least three cycles later.
-     - The pipeline model (``make model``); bench case planned in
-       ``test=invalidate``
+     - The pipeline model (``make model``), and the 2 MB fill against an
+       invalidation at offsets 0 to 20 in ``test=invalidate``
    * - M3
      - medium
      - Found by the message model. A device that takes an invalidation ahead

@@ -23,12 +23,37 @@ and ``atu_reset_sync`` for this command only. Sign-off brings its own cell
 models, so the file is not in the bench's file list.
 
 Sign-off adds ``+period_ns`` last. The bench also reads ``+seed=N`` (default
-1), ``+sram_flip_set=N`` (the parity run), ``+max_errors=N`` (default 1, the
+1), ``+max_errors=N`` (default 1, the
 run stops at the first error), ``+watchdog_us=N`` (default 400) and
 ``+trace``, which prints every ring slot, completion, host read and response
 and invalidation. Each run prints progress lines with
 the core cycle in brackets and ends with ``BENCH PASS`` or ``BENCH FAIL`` and
 the reason.
+
+The three RAM models in ``tb/models`` inject parity errors when a run asks for
+them. They are bench files, and sign-off uses them in place of the kit's
+models. Each model reads the plusargs below, with its own name as the prefix
+(``fakeram_256x128``, ``fakeregfile_128x64`` or ``fakeregfile_32x46``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Plusarg
+     - Effect
+   * - ``+NAME_flip=N``
+     - Every read of address N, in every instance, returns bit 0 inverted.
+   * - ``+NAME_flip_bit=B``
+     - Bit B is inverted in place of bit 0.
+   * - ``+NAME_flip_count=C``
+     - The error covers C addresses from N, and the inverted bit moves up by
+       one with each address (bit B + k at address N + k, both wrapping).
+
+The bench reads ``fakeram_256x128_flip`` to place its pages, and
+``fakeregfile_32x46_flip`` and ``fakeregfile_32x46_flip_count`` to know which
+invalidation queue entries are damaged. Because both queue banks are damaged
+in the same bit, a run must keep the inverted bits within 0 to 31, where
+every entry is covered by parity in both banks.
 
 Bench structure
 ---------------
@@ -146,21 +171,36 @@ Runs
        case for each row of the table of outcomes, at every level. Each
        case and an OK page of each size again, 24 at once so that every
        walker takes one. One VA mapped to its own frame by 20 PASIDs that
-       differ from one another in one bit, asked for twice. Then 256
+       differ from one another in one bit, asked for twice. Four trials of
+       a cached 4 KB page whose level-2 entry becomes a 2 MB leaf with its
+       invalidation held back, a request 1 MB away that installs the 2 MB
+       entry in the same set, and lookups of both pages. In two trials a
+       page of another PASID first takes a way and is purged, so the 2 MB
+       entry can land below the 4 KB one. Then 256
        pages of one PASID, one in each of 256 2 MB regions so that their
        level-1 table pointers index every walk cache set, walked one at a
        time after each of two replacements of the PASID's tables, upward and
        then downward.
      - Every status, frame, size and permission on every walker; two
        misses to one page; faults never served from the cache; no PASID
-       served with another's frame; no walk that reads a table pointer from
+       served with another's frame; a lookup that matches two ways returns
+       one of the two translations whole, and both pages walk the 2 MB leaf
+       after the done; no walk that reads a table pointer from
        before a replacement; counters.
-     - Page tables, device completion, walk cache
-   * - ``+test=parity +sram_flip_set=200``
+     - Page tables, device completion, walk cache; C3
+   * - ``+test=parity +fakeram_256x128_flip=200 +fakeregfile_32x46_flip=0 +fakeregfile_32x46_flip_count=32``
      - Walks over 256 PASIDs, then lookups that index set 200, with bit 0 of
-       every read of address 200 of every RAM inverted.
-     - Translations stay correct, ``TC_PARITY`` and ``WC_PARITY`` move.
-     - Translation cache parity
+       every read of address 200 of every 256x128 RAM inverted. Then one
+       4 KB leaf-only invalidation in each of the 32 queue entries, entry k
+       damaged in bit k, so that entries 0 to 15 carry a flipped tag bit.
+       Before each, a page of another PASID is walked and hit.
+     - Translations stay correct, ``TC_PARITY`` and ``WC_PARITY`` move. Each
+       damaged entry leaves on ``dev_inv`` with ``global`` 1, ``leaf_only``
+       0 and ``size`` at least 36, its done carries the host tag, the page
+       of the other PASID misses after the done, and all 32 entries are
+       used.
+     - Translation cache parity, invalidation queue parity and tag
+       correction
    * - ``+test=limits``
      - 1,024 4 KB pages, four in each set, asked for twice, then 448 probes
        one VPN bit away from the pages of four sets and a global
@@ -170,19 +210,27 @@ Runs
        withheld while 16 walks and faults wait on the host, then the walks
        released into the full completion queue and credits granted slowly,
        40 invalidations with acknowledgments held, then dones held, and a
-       deep request queue.
+       deep request queue. Last, completion credits withheld until the
+       agent has spent its own, 48 more hits so that requests wait in the
+       request buffer, and a 4 KB invalidation of another PASID held there
+       for 600 cycles.
      - Every page of a full cache hits; the probes fault and evict nothing;
        every purged page misses; the four PASIDs left out keep their hits.
        At least 144 misses accepted (pending table and buffer), credits
        never exceeded, exactly 32 invalidations accepted, all complete after
-       release.
+       release. The invalidation does not reach the device while a request
+       that arrived before it waits in the buffer.
      - Translation cache ways, purge, credits, pending table, invalidation
-       queue
+       queue; S4
    * - ``+test=invalidate``
      - Purge scope first: two PASIDs that map the same 20 VAs, invalidated
        by PASID and range (8 and 32 pages), as a global range named for a
        third PASID, one page with the walk cache, and a 1 GB range, with 49
-       more pages one VPN bit outside every range. Then 24 walks held on
+       more pages one VPN bit outside every range. Then six walks, each
+       held on its level-4 entry while the tables under that entry are
+       replaced and a 4 KB invalidation with ``leaf_only`` 0 names a page
+       in another 1 GB region, arriving 40 cycles before to 8 cycles after
+       the old entry is returned. Then 24 walks held on
        their leaves, one per walker, while each of the 18 1 GB regions one
        bit away from theirs is invalidated, and eight invalidations of a far
        region while their fills queue for the cache. Then
@@ -194,10 +242,12 @@ Runs
        2 MB page against that page's fill at offsets 0 to 20, and one walk
        among sustained hits.
      - Every overlapping page misses after the done and every other one
-       hits; all 24 held walks install. No old translation after the device
-       invalidation, hit rate during purges, no false miss, the walk
-       completion within 44 cycles of its last response.
-     - Guarantees 1-3; R6, R7, R8, R9
+       hits; all 24 held walks install. After each freed-pointer case the
+       three pages under the entry miss and walk the new tables. No old
+       translation after the device invalidation, hit rate during purges,
+       no false miss, the walk completion within 44 cycles of its last
+       response.
+     - Guarantees 1-3; R6, R7, R8, R9, C2
    * - ``+test=ring``
      - Reads and writes of every register and unlisted addresses, counter
        clears, two requests in back-to-back ring cycles, a request while a
@@ -221,13 +271,21 @@ Runs
    * - ``+test=ring_reset``
      - A ring reset under traffic with a register read under way, a host read
        and a device invalidation open, a packet two ring cycles after the
-       reset and one eight cycles after it.
+       reset and one eight cycles after it. Then a core reset, which sets
+       the generation to 1, and a second ring reset of 100 ns with a host
+       read and a device invalidation held across it.
      - Completions keep leaving, the read under way and the early packet are
        lost, the later access works, configuration and generation kept, the
-       held read completes and is not dropped.
-     - Ring reset alone
+       held read completes and is not dropped. At generation 1 the held
+       read and acknowledgment are matched, nothing is dropped and STATUS
+       still shows generation 1.
+     - Ring reset alone; C4
    * - ``+test=reset_min``
-     - Core, ring and full resets of 100 ns under traffic, then a ring reset
+     - Core, ring and full resets of 100 ns under traffic. Core and ring
+       resets of 100 ns that overlap by 0, 22.5 and 45 ns, each in both
+       orders, from generation 0 with a host read and a device invalidation
+       held across them. A full reset in which the ring port is low for
+       100 ns inside 130 ns of the core port. Then a ring reset
        of 100 ns started at each of 100 core cycles after a CTRL write reaches
        the node, a core reset of 100 ns at each of 90 core cycles after a
        register read reaches it, a STATUS read that the node samples 1.5 to
@@ -236,7 +294,10 @@ Runs
      - Traffic, counters and register accesses after each reset, CTRL either
        old or new after an interrupted write, STATUS answered as retry or
        with the sweep done, the generation at 0 after the test-mode reset.
-     - Reset lengths, resets across the handshake, reset bypass
+       After each overlap below 50 ns the generation is 1 in STATUS and in
+       the next host read, and the held read and acknowledgment are dropped
+       and counted. After the staggered full reset the generation is 0.
+     - Reset lengths, resets across the handshake, reset bypass; S3
    * - ``+test=enable``
      - A full reset with ``CTRL.enable`` left at 0 for 3,000 cycles, an
        invalidation with the link down, then ``PASID_BASE`` and
@@ -255,8 +316,8 @@ Runs
 
 The run list for ``design.json`` is the first column with the arguments as
 shown, ``+test=random +seed=1`` and ``+test=random +seed=2`` as two runs.
-There the parity run passes ``+fakeram_256x128_flip=200`` in place of
-``+sram_flip_set=200``. The RAM model and the bench both read it.
+Sign-off allows twelve runs, so every directed case added later joins an
+existing run.
 
 The test-mode reset is the one case that rests on the design specification
 rather than the interface. Its reset section says that with ``test_mode`` at
@@ -320,8 +381,10 @@ Results
 -------
 
 The runs below come from the sign-off bench check on the RTL of the current
-checkout, with Verilator 5.046, at ``+period_ns=0.909``. Times are wall-clock
-seconds for the simulation alone. The build takes about two minutes.
+checkout (``signoff run signoff/atu.toml --only lock,design,bench,mutants``),
+with Verilator 5.046, at ``+period_ns=0.909``. Times are wall-clock seconds
+for the simulation alone, taken while a layout run shared the machine. The
+build takes about four minutes.
 
 .. list-table::
    :header-rows: 1
@@ -333,28 +396,31 @@ seconds for the simulation alone. The build takes about two minutes.
      - Figures
    * - ``+test=workload``
      - pass
-     - 0.08
+     - 0.14
      - ``hit_latency_cycles`` 5, ``hit_throughput_pct`` 100.0, 11,702 cycles
    * - ``+test=walks``
      - pass
-     - 0.26
-     - 1,918 requests, 935 faults, 40,470 cycles
-   * - ``+test=parity +fakeram_256x128_flip=200``
+     - 0.32
+     - 1,952 requests, 940 faults, two-way lookups gave the 4 KB entry twice
+       and the 2 MB entry twice, 48,655 cycles
+   * - ``+test=parity`` with the four plusargs
      - pass
-     - 0.15
-     - ``TC_PARITY`` 386, ``WC_PARITY`` 8
+     - 0.38
+     - ``TC_PARITY`` 386, ``WC_PARITY`` 10, 32 damaged queue entries sent as
+       global invalidations with the right tags, 49,799 cycles
    * - ``+test=limits``
      - pass
-     - 0.30
+     - 0.33
      - 1,024 hits over a full cache, 168 misses accepted with reads
-       stalled, 32 invalidations accepted, 41,878 cycles
+       stalled, 32 invalidations accepted, 31 requests open behind an
+       invalidation held 600 cycles, 43,055 cycles
    * - ``+test=invalidate``
      - pass
      - 0.57
-     - full purge 1,049 cycles at 75.6% hits, eight purges 8,244 cycles at
+     - full purge 1,048 cycles at 75.6% hits, eight purges 8,244 cycles at
        75.2%, one-page purge 36 cycles, walk completion 8 cycles after its
-       response, 409 completions with an old translation before their
-       invalidation, 83,429 cycles
+       response, 422 completions with an old translation before their
+       invalidation, 85,740 cycles
    * - ``+test=ring``
      - pass
      - 0.14
@@ -362,45 +428,88 @@ seconds for the simulation alone. The build takes about two minutes.
    * - ``+test=core_reset``
      - pass
      - 0.13
-     - 396 requests and grants sent while down, all ignored
+     - 18,303 cycles
    * - ``+test=ring_reset``
      - pass
-     - 0.05
-     -
+     - 0.13
+     - 13,231 cycles
    * - ``+test=reset_min``
      - pass
-     - 1.29
-     - 100 ring-reset, 90 core-reset and 30 STATUS-read steps, 185,905 cycles
+     - 2.04
+     - 100 ring-reset, 90 core-reset and 30 STATUS-read steps, six split
+       resets and a staggered full reset, 210,745 cycles
    * - ``+test=enable``
      - pass
      - 0.10
      -
    * - ``+test=random +seed=1``
      - pass
-     - 0.18
+     - 0.16
      -
    * - ``+test=random +seed=2``
      - pass
-     - 0.16
+     - 0.15
      -
 
-The twelve runs take 3.4 s of simulation together. Every run except the
+The twelve runs take 4.6 s of simulation together in that check, against
+3.4 s before the cases for C2, C3, C4, S3, S4 and the damaged queue entries
+were added. Run alone on an idle core they take 3.7 s. Every run except the
 random ones also passed with seeds 2 to 7, and the random run with seeds 1
-to 16. Line coverage over all runs is 99.6% and branch coverage 99.0%.
+to 16. The sign-off coverage check over the twelve runs gives 99.6% of lines
+(889 of 893) and 99.2% of branches (395 of 398).
 
 The runs were also made at slower core clocks, outside the specification. With
-``+period_ns`` of 1.7 and 2.0, ``+test=reset_min`` fails in the full reset
-walk: the first 100 ns full reset of the walk, which starts within one ring
-cycle of a register read reaching the node, leaves the reset generation at 1,
-and the next host read carries generation 1 where a full reset gives 0. The
-agent took the full reset as a core reset alone. At 0.909 ns, 0.95 ns and up
-to 1.5 ns every run passes. The twelve runs of the current bench, on the RTL
-with the shift register that now measures the overlap of the two resets, give
-the same result: all pass at 0.95 and 1.5 ns, and at 1.7 and 2.0 ns only
-``+test=reset_min`` fails, in the same full reset walk. The specification sets
-the 100 ns minimum from synchronizer stages, which gives no reason for a
-dependence on the core period, so the detection of a full reset should be
-looked at.
+``+period_ns`` of 1.7 and 2.0, ``+test=reset_min`` fails at the first full
+reset whose two ports do not fall together: the ring port is low for 100 ns
+inside 130 ns of the core port, and STATUS afterwards reads 0xF, so the agent
+took a core reset alone and set the generation to 1. With both ports falling
+together, the earlier bench failed the same way in its full reset walk at
+these periods. At 0.909, 0.95 and 1.5 ns every run passes, and
+``+test=ring_reset`` passes at all four periods. The agent counts 64 core
+cycles of overlap before it takes a full reset, which is 58 ns at 0.909 ns
+but 109 ns at 1.7 ns, longer than the 100 ns minimum. The specification sets
+that minimum from synchronizer stages, so the detection of a full reset
+depends on the core period where the specification does not.
+
+Mutants
+-------
+
+The mutant check of that sign-off run catches 26 of the 30 mutants drawn over
+all modules (86.7%, 85% needed) and 17 of the 20 drawn in control logic
+(85%, 70% needed), with one more control mutant proved equivalent. The
+damaged queue entries of the parity run catch the mutant in the tag
+correction (``atu_shootdown``, a constant of the syndrome compare), which
+survived before. The four survivors of the full draw are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no run can catch it
+   * - Read enable of pending bank 0 stuck at 1 at the macro pin
+     - The macro's read clock is gated by the same enable, so the pin
+       differs only in core reset, and a read taken then is replaced by a
+       new read before the head register loads.
+   * - ``epoch_current`` not cleared by a core reset
+     - A core reset clears every epoch count and every queue pointer, and
+       every use of an epoch is an equality or a difference modulo 8, so
+       the agent behaves the same from any starting epoch. Epochs are not
+       visible at the ports.
+   * - One bit of the priority mask of the walk port arbiter stuck at 1
+     - It changes only the order in which walkers take the walk port, which
+       the specification leaves free, and no walker waits for long, because
+       each has at most one read outstanding.
+   * - The written flag of one walk cache set never set
+     - That set never hits, so walks through it take more host reads. The
+       specification makes no promise about the number of host reads or
+       about which walk cache set an entry uses, so no check of
+       ``WC_PARITY`` or of the read count can be written from it.
+
+The three control survivors are the size register of the held fill loaded on
+the wrong condition, the clock-gate enable of one counter stuck at 1, and the
+large-entry flag of a set never cleared by a purge step. The last one makes a
+later small purge visit more sets, which is correct and only slower.
 
 Not covered
 -----------
@@ -409,12 +518,10 @@ These parts of the specification are not checked by any run:
 
 * The high half of a counter with bits 47 to 32 above 0, because no run
   reaches 2\ :sup:`32` events. The snapshot is only seen to read 0.
-* A parity error in a queued invalidation, which the agent must carry out as
-  a global invalidation, and the correction of a flipped tag bit. The parity
-  run flips only address 200, which the 32-entry and 128-entry regfiles do
-  not have, because the specification gives no outcome for a flipped bit in
-  the pending table. The regfile model can flip only bit 0 of a word, so even
-  with its own plusarg only the correction of tag bit 0 could be checked.
+* A flipped bit in the pending table, because the specification gives no
+  outcome for it. A flipped check bit of a queued invalidation's tag is not
+  injected either, because the regfile model damages both banks in the same
+  bit, and in the lower bank those bits hold the size.
 * How well the walk cache works. It shows at the ports only in the number of
   host reads, which the bench must not predict, so a set that never keeps
   its entries cannot be told from one that does.
@@ -424,11 +531,16 @@ These parts of the specification are not checked by any run:
   that visits more sets than it needs is correct but slower, and the
   specification gives no bound.
 * Functional operation with ``scan_en`` at 1, which the specification does
-  not define.
-* A core reset and a ring reset that overlap by less than 50 ns, which the
-  agent takes as two resets alone, and the scan ports, which stay at 0.
-* Several ways that match one lookup, which needs a 4 KB and a 2 MB entry
-  over one address without an invalidation between them.
+  not define, and the scan ports, which stay at 0.
+* A core reset and a ring reset that overlap by 50 to 100 ns, where the
+  agent may take either kind of reset.
+* Which way a lookup uses when two ways match. The bench checks that the
+  completion is one of the two translations whole, not that it is the one in
+  the lower way, because the way of an entry is not visible.
+* An acknowledgment and a host response on each of the first edges after
+  ``core_rst_n`` falls (S1), the fill and purge slot sequence of S2, the hit
+  rate under fills and purges together (S5), and a counter clear in the
+  same cycle as an event (S8).
 * The exact slot in which a ring response leaves: the bench checks that it
   leaves only in a free slot, not that it takes the first one.
 * Gate-level runs, which sign-off makes from these runs.

@@ -148,6 +148,8 @@ module atu_tb;
   int unsigned cycle;
   int unsigned ring_cycle;
   int          flip_set;
+  int          queue_flip_first;
+  int          queue_flip_count;
   bit          trace;
   atu_ref      reference;
 
@@ -681,6 +683,7 @@ module atu_tb;
   bit            done_hold;
   int            invs_accepted_open;
   int            max_invs_open;
+  bit            damaged_seen [QUEUE_ENTRIES];
 
   bit            drv_inv_valid;
   bit [127:0]    drv_inv_data;
@@ -693,6 +696,13 @@ module atu_tb;
     return dev_inv_data[25:6] == invs[id].pasid && dev_inv_data[61:26] == invs[id].vpn
         && dev_inv_data[67:62] == invs[id].size && dev_inv_data[68] == invs[id].global_flag
         && dev_inv_data[69] == invs[id].leaf_only;
+  endfunction
+
+  // Queue entries that the regfile model damages on every read
+  function automatic bit queue_entry_damaged(bit [4:0] index);
+    if (queue_flip_first < 0)
+      return 0;
+    return ((32 + int'(index) - queue_flip_first) % QUEUE_ENTRIES) < queue_flip_count;
   endfunction
 
   function automatic bit device_index_open(bit [4:0] index);
@@ -744,9 +754,21 @@ module atu_tb;
       if (device_index_open(dev_inv_data[4:0]))
         fail($sformatf("device invalidation reuses index %0d, which the device has not acknowledged", dev_inv_data[4:0]));
       match = -1;
-      foreach (inv_arrival[i]) begin
-        if (match < 0 && !invs[inv_arrival[i]].sent && inv_fields_match(inv_arrival[i]))
-          match = inv_arrival[i];
+      if (queue_entry_damaged(dev_inv_data[4:0])) begin
+
+        // Take a damaged entry as the oldest unsent one, widened to every page
+        damaged_seen[dev_inv_data[4:0]] = 1'b1;
+        if (!dev_inv_data[68] || dev_inv_data[69] || dev_inv_data[67:62] < 6'd36)
+          fail($sformatf("device invalidation from damaged queue entry %0d has global %0d leaf %0d size %0d, expected a global invalidation of every page with leaf_only 0",
+                         dev_inv_data[4:0], dev_inv_data[68], dev_inv_data[69], dev_inv_data[67:62]));
+        foreach (inv_arrival[i])
+          if (match < 0 && !invs[inv_arrival[i]].sent)
+            match = inv_arrival[i];
+      end else begin
+        foreach (inv_arrival[i]) begin
+          if (match < 0 && !invs[inv_arrival[i]].sent && inv_fields_match(inv_arrival[i]))
+            match = inv_arrival[i];
+        end
       end
       if (match < 0)
         fail($sformatf("device invalidation pasid %h vpn %h size %0d global %0d leaf %0d matches no open host invalidation",
@@ -1884,8 +1906,81 @@ module atu_tb;
         void'(issue_page(alias_pages[i]));
       wait_idle();
     end
+    two_matching_ways();
     rewalk_replaced(20'h00027);
     check_counters();
+  endtask
+
+  // A 4 KB and a 2 MB entry over one address
+  // The host turns the level-2 entry above a cached 4 KB page into a 2 MB leaf and holds back its invalidation. An
+  // invalidation of another PASID with leaf_only 0 empties the walk cache, and a request for the 4 KB page 1 MB away
+  // in the same 2 MB page, which indexes the same set, installs the 2 MB entry beside the 4 KB one. A lookup of the
+  // first page then matches two ways and must return one of the two translations whole. The trials use sets 112 to
+  // 115, which nothing else in the run fills. In odd trials a page of the other PASID takes a way first and is
+  // purged, so the 2 MB entry can land in a lower way than the 4 KB one.
+  task automatic two_matching_ways();
+    bit [19:0] pasid;
+    bit [19:0] filler_pasid;
+    bit [47:0] small_va;
+    bit [47:0] near_va;
+    bit [48:0] word;
+    int        filler;
+    int        id;
+    int        first_ids [$];
+    int        large_ids [$];
+    int        large_seen;
+    int        small_seen;
+
+    progress("C3: 4 KB and 2 MB entries over one address");
+    pasid = 20'h00028;
+    filler_pasid = 20'h00029;
+    large_seen = 0;
+    small_seen = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      small_va = make_va(9'h0A0, 9'h001 + trial, 9'h055, {1'b0, (8'h70 + 8'(trial)) ^ pasid[7:0]});
+      near_va = small_va;
+      near_va[20] = 1'b1;
+      filler = map_page(filler_pasid, {small_va[47:20], small_va[19:12] ^ pasid[7:0] ^ filler_pasid[7:0], 12'd0}, 1, 3'b111);
+      if (trial % 2) begin
+        ask_again({filler}, 1'b0, 1'b0);
+        wait_idle();
+      end
+      void'(map_page(pasid, small_va, 1, 3'b001));
+      void'(issue(pasid, small_va, 3'b001));
+      wait_idle();
+      void'(issue(pasid, small_va, 3'b001, 1'b1));
+      wait_idle();
+
+      // Make the 2 MB leaf and empty the walk cache through another PASID
+      id = new_invalidation();
+      word = reference.path_word(pasid, small_va, 2);
+      reference.change(word, leaf_pte(reference.new_frame(2), 3'b010), id);
+      wait_done(invalidate(filler_pasid, reference.pages[filler].vpn, 6'd0, 1'b0, 1'b0));
+
+      // Install the 2 MB entry and look up both pages
+      void'(issue(pasid, near_va, 3'b010));
+      wait_idle();
+      first_ids.push_back(issue(pasid, small_va, 3'b000, 1'b1, 1'b1));
+      void'(issue(pasid, small_va, 3'b001, 1'b1));
+      large_ids.push_back(issue(pasid, near_va, 3'b010, 1'b1, 1'b1));
+      wait_idle();
+      if (watch_result[first_ids[trial]].size == 2'd1)
+        large_seen++;
+      else
+        small_seen++;
+
+      // Send the held invalidation: both pages must walk the 2 MB leaf
+      send_invalidation(id, pasid, small_va[47:12], 6'd9, 1'b0, 1'b0);
+      wait_done(id);
+      void'(issue(pasid, small_va, 3'b000, 1'b0, 1'b0, 0, 1'b1));
+      void'(issue(pasid, near_va, 3'b000, 1'b0, 1'b0, 0, 1'b1));
+      wait_idle();
+    end
+    progress($sformatf("C3: the lookup over two ways returned the 4 KB entry %0d times and the 2 MB entry %0d times",
+                       small_seen, large_seen));
+    foreach (large_ids[i])
+      if (watch_result[large_ids[i]].size != 2'd1)
+        fail($sformatf("C3: trial %0d: the 1 MB neighbour did not hit the 2 MB entry", i));
   endtask
 
   // Parity errors on one set of every RAM
@@ -1894,7 +1989,7 @@ module atu_tb;
     int        index;
     int        set_pages [$];
     if (flip_set < 0)
-      fail("parity run needs +sram_flip_set=N");
+      fail("parity run needs +fakeram_256x128_flip=N or +sram_flip_set=N");
     start_up();
     rsp_delay_min = 2;
     rsp_delay_max = 12;
@@ -1925,7 +2020,44 @@ module atu_tb;
         void'(issue(20'h00100 + 20'(p), make_va(1 + p % 4, 2, 3, 9) & ~48'hFFF | 48'(random32() % 4096), 3'b001));
       wait_idle();
     end
+    if (queue_flip_first >= 0)
+      damaged_queue();
     check_counters(1'b1);
+  endtask
+
+  // One invalidation in each queue entry, each damaged in another bit
+  // A damaged entry must be carried out as a global invalidation of every page, so a page of another PASID that
+  // hits before it must miss after its done, and the done must carry the host tag even when a tag bit is flipped.
+  task automatic damaged_queue();
+    int        page;
+    int        id;
+    int        seen;
+    bit [15:0] tag;
+
+    progress($sformatf("invalidations in %0d damaged queue entries from index %0d", queue_flip_count, queue_flip_first));
+    for (int k = 0; k < QUEUE_ENTRIES; k++) begin
+      page = map_page(20'h00400 + 20'(k), make_va(9'h021, 9'h042, 9'h063, 9'h033), 1, 3'b111);
+      ask_again({page}, 1'b0, 1'b0);
+      wait_idle();
+      ask_again({page}, 1'b1, 1'b0);
+      wait_idle();
+      tag = 16'(random32());
+      id = invalidate(20'h00500 + 20'(k), 36'(random32()), 6'd0, 1'b0, 1'b1);
+      invs[id].tag = tag;
+      wait_done(id);
+      if (trace)
+        progress($sformatf("damaged queue: invalidation %0d with tag %h sent as index %0d", k, tag, invs[id].index));
+      ask_again({page}, 1'b0, 1'b1);
+      wait_idle();
+    end
+
+    // Confirm that every damaged entry was used
+    seen = 0;
+    for (int index = 0; index < QUEUE_ENTRIES; index++)
+      seen += damaged_seen[index];
+    progress($sformatf("damaged queue: %0d damaged entries carried out as global invalidations", seen));
+    if (seen != ((queue_flip_count < QUEUE_ENTRIES) ? queue_flip_count : QUEUE_ENTRIES))
+      fail($sformatf("damaged queue: only %0d of %0d damaged entries reached the device", seen, queue_flip_count));
   endtask
 
   // Every way of every set
@@ -2106,7 +2238,35 @@ module atu_tb;
     req_pct = 100;
     traffic(other_pages, 600, 64);
     wait_idle();
+    buffered_epoch();
     check_counters();
+  endtask
+
+  // An invalidation while requests wait in the request buffer
+  // Once the agent has spent its completion credits, the completion queue fills and later requests wait in the
+  // request buffer. An invalidation that arrives then must not reach the device until every one of them has
+  // completed, although its purge ends long before.
+  task automatic buffered_epoch();
+    int id;
+    int waiting;
+    progress("S4: invalidation while requests wait in the request buffer");
+    cpl_credit_hold = 1'b1;
+    wait_cycles(4);
+    hit_stream(stream_pages, cpl_credits + 48, 7, 1'b0);
+    wait_cycles(200);
+    waiting = open_requests.size();
+    if (req_credits != 0 || cpl_credits != 0)
+      fail($sformatf("S4: %0d request and %0d completion credits left with completion credits withheld", req_credits, cpl_credits));
+    id = invalidate(20'h0005F, 36'h00123, 6'd0, 1'b0, 1'b1);
+    while (!invs[id].accepted)
+      @(negedge core_clk);
+    wait_cycles(600);
+    if (invs[id].sent)
+      fail("S4: invalidation sent to the device while earlier requests wait for completion credits");
+    progress($sformatf("S4: %0d requests open and the invalidation held for 600 cycles", waiting));
+    cpl_credit_hold = 1'b0;
+    wait_done(id);
+    wait_idle();
   endtask
 
   int done_pages [$];
@@ -2323,6 +2483,53 @@ module atu_tb;
     wait_traffic();
   endtask
 
+  // A table pointer freed under a walk in another 1 GB region
+  // The walk of the second page waits for its level-4 entry while the host replaces the tables under that entry and
+  // invalidates only the first page, 4 KB with leaf_only 0. The walk goes on with the old pointer, so it must install
+  // nothing, and after the done no walk under the entry may take a pointer from before the invalidation.
+  task automatic freed_pointer(int offset, int trial);
+    bit [19:0]   pasid;
+    bit [47:0]   va [3];
+    bit [48:0]   word;
+    int          id;
+    int unsigned release_edge;
+    int unsigned start;
+
+    pasid = 20'h000F0 + 20'(trial);
+    for (int i = 0; i < 3; i++) begin
+      va[i] = make_va(9'h0C3, 9'h011 + 9'(i), 9'h021 + 9'(i), 9'h031 + 9'(i));
+      void'(map_page(pasid, va[i], 1, 3'b111));
+    end
+
+    // Hold the second walk on its level-4 entry
+    word = reference.path_word(pasid, va[1], 4);
+    hold_word[word] = 1'b1;
+    start = cycle;
+    void'(issue(pasid, va[1], 3'b001));
+    while (!read_cycle.exists(word) || read_cycle[word] < start) begin
+      @(negedge core_clk);
+      if (cycle > start + 3000) begin
+        fail($sformatf("C2: walk never read word %h", word));
+        hold_word.delete(word);
+        return;
+      end
+    end
+
+    // Replace the tables under the entry and invalidate the first page alone
+    release_edge = cycle + 60;
+    hold_word.delete(word);
+    schedule_word[word] = release_edge;
+    id = new_invalidation();
+    void'(reference.replace(pasid, va[1], 4, id));
+    send_invalidation(id, pasid, va[0][47:12], 6'd0, 1'b0, 1'b0, release_edge + offset);
+    wait_done(id);
+
+    // Ask for all three pages: each must miss and walk the new tables
+    for (int i = 0; i < 3; i++)
+      void'(issue(pasid, va[i], 3'b001, 1'b0, 1'b0, 0, 1'b1));
+    wait_traffic();
+  endtask
+
   // Directed invalidation cases and invalidations under traffic
   task automatic test_invalidate();
     int        ids [$];
@@ -2338,6 +2545,10 @@ module atu_tb;
 
     start_up();
     purge_scope();
+    progress("C2: table pointer freed under a walk in another 1 GB region");
+    offsets = '{-40, -2, 0, 2, 4, 8};
+    foreach (offsets[k])
+      freed_pointer(offsets[k], k);
 
     // Empty the cache after each group of directed cases
     id = invalidate(20'h00000, 36'd0, 6'd36, 1'b1, 1'b1);
@@ -2982,6 +3193,46 @@ module atu_tb;
     if (count[CNT_RSP_DROPPED] != 0)
       fail("host response dropped across a ring reset");
     check_counters();
+
+    // Repeat at generation 1
+    // A core reset alone flips the generation, and a ring reset alone must leave it, so the read and the
+    // invalidation held across the ring reset are answered and matched, not dropped.
+    progress("C4: ring reset with a read and an invalidation held at generation 1");
+    core_reset(RESET_MIN_NS);
+    send_queue.delete();
+    bring_up();
+    ack_hold_all = 1'b1;
+    id = invalidate(20'h000A5, 36'd0, 6'd36, 1'b0, 1'b0);
+    index_wait(id);
+    held_word = reference.path_word(reference.pages[other_pages[9]].pasid, {reference.pages[other_pages[9]].vpn, 12'd0}, 1);
+    hold_word[held_word] = 1'b1;
+    void'(issue(reference.pages[other_pages[9]].pasid, {reference.pages[other_pages[9]].vpn, 12'd0}, 3'b001));
+    while (!read_cycle.exists(held_word) || read_cycle[held_word] < core_rise_cycle) begin
+      @(negedge core_clk);
+      if (cycle > core_rise_cycle + 5000) begin
+        fail($sformatf("C4: walk never read word %h", held_word));
+        break;
+      end
+    end
+    fork
+      traffic(other_pages, 400);
+      begin
+        ring_reset(RESET_MIN_NS);
+        repeat (8) @(posedge ring_clk);
+        reg_expect(REG_STATUS, {28'd0, 1'b0, generation, 1'b1, 1'b1}, 32'h7);
+        reg_expect(REG_CTRL, 32'd1);
+        if (!generation)
+          fail("C4: the core reset left the bench at generation 0");
+        hold_word.delete(held_word);
+        ack_hold_all = 1'b0;
+      end
+    join
+    wait_done(id);
+    wait_idle();
+    if (count[CNT_RSP_DROPPED] != 0 || count[CNT_ACK_DROPPED] != 0)
+      fail($sformatf("C4: %0d responses and %0d acknowledgments dropped across a ring reset at generation 1",
+                     count[CNT_RSP_DROPPED], count[CNT_ACK_DROPPED]));
+    check_counters();
   endtask
 
   // Minimum-length resets and resets walked across a register transfer
@@ -3043,6 +3294,11 @@ module atu_tb;
     traffic(other_pages, 200);
     wait_idle();
     check_counters();
+
+    // Overlaps below 50 ns in both orders, then a full reset whose ports fall apart
+    for (int trial = 0; trial < 6; trial++)
+      split_resets((trial / 2) * 22.5, trial % 2, trial);
+    staggered_full_reset(15.0);
 
     // Walk a ring reset across every core cycle of a register write
     progress("ring reset walked across a register transfer");
@@ -3150,6 +3406,135 @@ module atu_tb;
         test_mode = 1'b0;
       end
     join
+    wait_cycles(8);
+    bring_up();
+    reg_expect(REG_STATUS, 32'h0000_000B);
+    traffic(other_pages, 200);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // Start from generation 0, where a full reset and a core reset alone leave different generations
+  task automatic leave_generation_one();
+    if (!generation)
+      return;
+    core_reset(RESET_MIN_NS);
+    send_queue.delete();
+    bring_up();
+  endtask
+
+  // A core reset and a ring reset that overlap by less than 50 ns
+  // The agent must take them as two resets alone, so the generation flips, and a host read and a device invalidation
+  // held across them stay outstanding and are dropped and counted when they are answered.
+  task automatic split_resets(real overlap_ns, bit ring_first, int trial);
+    bit [19:0] pasid;
+    bit [47:0] va;
+    bit [48:0] word;
+    int        id;
+
+    leave_generation_one();
+    progress($sformatf("S3: %s reset first, overlap %0.1f ns", ring_first ? "ring" : "core", overlap_ns));
+    pasid = 20'h000B8;
+    va = make_va(9'h0D0, 9'h0D1, 9'h010 + 9'(trial), 9'h020 + 9'(trial));
+    void'(map_page(pasid, va, 1, 3'b111));
+    id = invalidate(20'h000B9, 36'(trial), 6'd0, 1'b0, 1'b1);
+    hold_ack[id] = 1'b1;
+    index_wait(id);
+    word = reference.path_word(pasid, va, 1);
+    hold_word[word] = 1'b1;
+    void'(issue(pasid, va, 3'b001));
+    while (!read_cycle.exists(word)) begin
+      @(negedge core_clk);
+      if (!read_cycle.exists(word) && cycle > invs[id].sent_cycle + 3000) begin
+        fail($sformatf("S3: walk never read word %h", word));
+        break;
+      end
+    end
+
+    // Overlap the two resets
+    fork
+      begin
+        if (ring_first)
+          #(RESET_MIN_NS - overlap_ns);
+        core_reset(RESET_MIN_NS);
+      end
+      begin
+        if (!ring_first)
+          #(RESET_MIN_NS - overlap_ns);
+        ring_rst_n = 1'b0;
+        ring_in_reset = 1'b1;
+        ring_fall_rc = ring_cycle;
+        node_open = 1'b0;
+        #(RESET_MIN_NS);
+        foreach (ring_state[seq])
+          if (ring_state[seq] == RING_PENDING || ring_state[seq] == RING_TAKEN)
+            ring_state[seq] = RING_LOST;
+        ring_rst_n = 1'b1;
+        ring_in_reset = 1'b0;
+        ring_rise_rc = ring_cycle;
+      end
+    join
+
+    // Answer the old read and invalidation and check the generation
+    send_queue.delete();
+    repeat (8) @(posedge ring_clk);
+    bring_up();
+    hold_word.delete(word);
+    hold_ack.delete(id);
+    reg_expect(REG_STATUS, {29'd0, generation, 2'b11}, 32'h7);
+    void'(issue(pasid, va, 3'b001));
+    wait_idle();
+    if (count[CNT_RSP_DROPPED] != 1 || count[CNT_ACK_DROPPED] != 1)
+      fail($sformatf("S3: %0d responses and %0d acknowledgments from before the resets dropped, expected 1 and 1",
+                     count[CNT_RSP_DROPPED], count[CNT_ACK_DROPPED]));
+    check_counters();
+  endtask
+
+  // A full reset whose two ports fall and rise apart
+  // The core port falls first and rises last, and the ring port is low for 100 ns inside it, so both are low together
+  // for the minimum time and the agent must take a full reset, which leaves the generation at 0.
+  task automatic staggered_full_reset(real lead_ns);
+    leave_generation_one();
+    progress($sformatf("S3: full reset with the ring port low %0.1f ns inside the core port", RESET_MIN_NS));
+    fork
+      traffic(other_pages, 200);
+      begin
+        wait_cycles(100);
+        answers_quiet = 1'b1;
+        core_rst_n = 1'b0;
+        core_in_reset = 1'b1;
+        lost_marked = 1'b0;
+        core_fall_cycle = cycle;
+        core_fall_time = $realtime;
+        core_resets++;
+        if (node_open)
+          node_core_reset = 1'b1;
+        #(lead_ns);
+        ring_rst_n = 1'b0;
+        ring_in_reset = 1'b1;
+        ring_fall_rc = ring_cycle;
+        node_open = 1'b0;
+        #(RESET_MIN_NS);
+        foreach (ring_state[seq])
+          if (ring_state[seq] == RING_PENDING || ring_state[seq] == RING_TAKEN)
+            ring_state[seq] = RING_LOST;
+        forget_all();
+        generation = 1'b0;
+        enable_taken = 1'b0;
+        enable_sampled = 1'b0;
+        clear_counts();
+        ring_rst_n = 1'b1;
+        ring_in_reset = 1'b0;
+        ring_rise_rc = ring_cycle;
+        #(lead_ns);
+        core_rst_n = 1'b1;
+        core_in_reset = 1'b0;
+        core_rise_cycle = cycle;
+        core_rise_time = $realtime;
+        answers_quiet = 1'b0;
+      end
+    join
+    send_queue.delete();
     wait_cycles(8);
     bring_up();
     reg_expect(REG_STATUS, 32'h0000_000B);
@@ -3400,6 +3785,12 @@ module atu_tb;
     flip_set = -1;
     if (!$value$plusargs("sram_flip_set=%d", flip_set))
       void'($value$plusargs("fakeram_256x128_flip=%d", flip_set));
+    queue_flip_first = -1;
+    queue_flip_count = 1;
+    if ($value$plusargs("fakeregfile_32x46_flip=%d", queue_flip_first)) begin
+      void'($value$plusargs("fakeregfile_32x46_flip_count=%d", queue_flip_count));
+      queue_flip_first = queue_flip_first % QUEUE_ENTRIES;
+    end
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 1;

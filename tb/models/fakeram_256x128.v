@@ -11,22 +11,35 @@ module fakeram_256x128 (
 
   reg [127:0] memory [0:255];
 
-  reg flip_enable;
-  reg [31:0] flip_address;
+  reg [127:0] flip_mask [0:255];
+  integer flip_first;
+  integer flip_bit;
+  integer flip_count;
+  integer step;
 
-  // Read the parity-error plusarg
+  // Read the parity-error plusargs
   // With +fakeram_256x128_flip=N every read of address N, in every instance, returns bit 0 inverted.
+  // +fakeram_256x128_flip_bit=B inverts bit B instead, and +fakeram_256x128_flip_count=C spreads the error over C
+  // addresses from N, the inverted bit moving up by one with each address.
   initial begin
-    flip_enable = 1'b0;
-    flip_address = 32'd0;
-    if ($value$plusargs("fakeram_256x128_flip=%d", flip_address))
-      flip_enable = 1'b1;
+    for (step = 0; step < 256; step = step + 1)
+      flip_mask[step] = 128'd0;
+    flip_bit = 0;
+    flip_count = 1;
+    if ($value$plusargs("fakeram_256x128_flip=%d", flip_first)) begin
+      if (!$value$plusargs("fakeram_256x128_flip_bit=%d", flip_bit))
+        flip_bit = 0;
+      if (!$value$plusargs("fakeram_256x128_flip_count=%d", flip_count))
+        flip_count = 1;
+      for (step = 0; step < flip_count && step < 256; step = step + 1)
+        flip_mask[(flip_first + step) % 256][(flip_bit + step) % 128] = 1'b1;
+    end
   end
 
   // Read old data and write the whole word
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in] ^ {127'd0, flip_enable && flip_address == {24'd0, addr_in}};
+      rd_out <= memory[addr_in] ^ flip_mask[addr_in];
       if (we_in)
         memory[addr_in] <= wd_in;
     end

@@ -14,16 +14,29 @@ module fakeregfile_32x46 (
 
   reg [45:0] memory [0:31];
 
-  reg flip_enable;
-  reg [31:0] flip_address;
+  reg [45:0] flip_mask [0:31];
+  integer flip_first;
+  integer flip_bit;
+  integer flip_count;
+  integer step;
 
-  // Read the parity-error plusarg
+  // Read the parity-error plusargs
   // With +fakeregfile_32x46_flip=N every read of address N, in every instance, returns bit 0 inverted.
+  // +fakeregfile_32x46_flip_bit=B inverts bit B instead, and +fakeregfile_32x46_flip_count=C spreads the error over C
+  // addresses from N, the inverted bit moving up by one with each address.
   initial begin
-    flip_enable = 1'b0;
-    flip_address = 32'd0;
-    if ($value$plusargs("fakeregfile_32x46_flip=%d", flip_address))
-      flip_enable = 1'b1;
+    for (step = 0; step < 32; step = step + 1)
+      flip_mask[step] = 46'd0;
+    flip_bit = 0;
+    flip_count = 1;
+    if ($value$plusargs("fakeregfile_32x46_flip=%d", flip_first)) begin
+      if (!$value$plusargs("fakeregfile_32x46_flip_bit=%d", flip_bit))
+        flip_bit = 0;
+      if (!$value$plusargs("fakeregfile_32x46_flip_count=%d", flip_count))
+        flip_count = 1;
+      for (step = 0; step < flip_count && step < 32; step = step + 1)
+        flip_mask[(flip_first + step) % 32][(flip_bit + step) % 46] = 1'b1;
+    end
   end
 
   // Write the masked bits
@@ -36,7 +49,7 @@ module fakeregfile_32x46 (
   // A write to the same address on the same edge lands after this read, because both use nonblocking assignments.
   always @(posedge rclk) begin
     if (ren_in)
-      rdata_out <= memory[raddr_in] ^ {45'd0, flip_enable && flip_address == {27'd0, raddr_in}};
+      rdata_out <= memory[raddr_in] ^ flip_mask[raddr_in];
   end
 
 endmodule
