@@ -38,9 +38,11 @@ power-sources: build/flow/atu_power.toml
 	cp build/flow/atu_power.toml signoff/atu_power.toml
 
 # Whole sign-off of the routed block, then the own checks
+# The own checks run even when sign-off fails, and make fails if either does.
 signoff: final build/flow/atu_power.toml
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks clock-report clock-report-bad floorplan-check-final floorplan-check-final-bad
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	$(MAKE) -k own-checks clock-report clock-report-bad floorplan-check-final floorplan-check-final-bad || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

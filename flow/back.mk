@@ -9,6 +9,10 @@ CLOCK_SINK_SLEW_LIMIT ?= 60
 # The router holds every via of the M1 to M2 rail connection, and a flat run reached 19.4 GB in its first pass.
 FLOW_ROUTE_MEMORY_KB ?= 36000000
 
+# Detailed routing passes
+# Empty runs the router to its own end. A number stops it after that pass and keeps the violations, for a first look at a layout.
+FLOW_ROUTE_END_ITER ?=
+
 .PHONY: cts route final clock-report clock-report-bad
 
 cts: $(FLOW_BUILD)/cts.odb
@@ -31,7 +35,7 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.hash
 
 # Detailed route
 $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/global_route.odb flow/detail_route.tcl flow/setup.tcl FORCE
-	$(flow_hash)
+	$(call flow_hash,$(if $(FLOW_ROUTE_END_ITER),route_end_iter $(FLOW_ROUTE_END_ITER)))
 
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.hash
 	$(call flow_stage,detail_route,$(FLOW_ROUTE_MEMORY_KB))

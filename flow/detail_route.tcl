@@ -8,7 +8,12 @@ set tech [ord::get_db_tech]
 # Route
 # The router takes the flow's thread count, and the layers that the stage setup gives, M2 to M7.
 set_thread_count $::env(FLOW_THREADS)
-detailed_route -output_drc $build/detail_route_drc.rpt -verbose 1
+set passes {}
+if {[info exists ::env(FLOW_ROUTE_END_ITER)] && $::env(FLOW_ROUTE_END_ITER) ne ""} {
+  set passes [list -droute_end_iter $::env(FLOW_ROUTE_END_ITER)]
+  puts "flow: detailed routing stops after pass $::env(FLOW_ROUTE_END_ITER)"
+}
+detailed_route -output_drc $build/detail_route_drc.rpt -verbose 1 {*}$passes
 
 # Count the violations
 set violations 0

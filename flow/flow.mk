@@ -21,14 +21,14 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(FLOW_VT)" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_ROUTE_END_ITER=$(FLOW_ROUTE_END_ITER) \
 	FLOW_VT="$(FLOW_VT)" FLOW_DONT_USE="$(FLOW_DONT_USE)"
 
 # Stage hash
 # A stage is redone only when the content of its inputs changes. The hash file is rewritten only then, so its date alone drives make.
 define flow_hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(FLOW_THREADS) vt $(FLOW_VT) dont_use $(FLOW_DONT_USE)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(FLOW_THREADS) vt $(FLOW_VT) dont_use $(FLOW_DONT_USE)"; $(if $(1),echo "$(1)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
