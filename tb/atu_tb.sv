@@ -222,6 +222,7 @@ module atu_tb;
   bit          answers_quiet;
   bit          lost_marked;
   int          core_resets;
+  bit          powered_up;
 
   // Outputs must be idle from eight cycles into a core reset to the end of its sweep
   function automatic bit core_down_window();
@@ -913,12 +914,19 @@ module atu_tb;
   endfunction
 
   // Sample and answer at each core edge
+  // The run starts in a full reset from any state, and the reset reaches the logic only through its synchronizers. Until
+  // LINK_DOWN_CYCLES into that first reset, from which the outputs must be idle, the bench neither judges the outputs nor
+  // answers them: its ready, credit and valid drives stay at their idle values.
   always @(posedge core_clk) begin
     cycle++;
-    reset_step();
-    invalidation_step();
-    device_step();
-    host_step();
+    if (!powered_up && core_in_reset && cycle >= core_fall_cycle + LINK_DOWN_CYCLES)
+      powered_up = 1'b1;
+    if (powered_up) begin
+      reset_step();
+      invalidation_step();
+      device_step();
+      host_step();
+    end
   end
 
   always @(negedge core_clk) begin
@@ -3715,6 +3723,7 @@ module atu_tb;
     answers_quiet = 1'b1;
     lost_marked = 1'b1;
     core_resets = 0;
+    powered_up = 1'b0;
     next_tag = 16'd0;
     next_request_id = 1;
     link_up_q = 1'b0;
