@@ -13,6 +13,9 @@ r01    1d51019    synthesis          \-        \-        \-       \-        \-  
 r02    858a37d    detailed place     -4.1      -37.9     +27.4    \-        \-     7,002
 r03    858a37d    global route       -0.6      -1.0      met      0         \-     \-
 r04    0b311a5    detailed place     -40.3     -2,069    +26.0    \-        \-     7,021
+r05    e62eb81    global route       -21.8     -22.3     met      0         \-     \-
+r06    0a926eb    detailed route     \-        \-        \-       0         6,404  \-
+r07    03e277d    sign-off, pass 1   -59.4     -669      -7.9     0         9,444  9,003
 =====  =========  =================  ========  ========  =======  ========  =====  ===========
 
 Records
@@ -24,3 +27,6 @@ Records
    r02_first_placement
    r03_clock_tree_global_route
    r04_placement_spread_pins
+   r05_clock_tree_route_from_make
+   r06_first_detailed_route
+   r07_first_signoff

@@ -233,19 +233,31 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Routed wires are read with the wire decoder: each path names its layer, and each via its top layer.
+set decoder [odb::dbWireDecoder]
+set wire_opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+set via_opcodes [list $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA]
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $m7_level} { incr high_shapes }
+  incr routed_nets
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $wire_opcodes} {
+      if {[[$decoder getLayer] getRoutingLevel] > $m7_level} { incr high_shapes }
+    } elseif {$opcode in $via_opcodes} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {[[$via getTopLayer] getRoutingLevel] > $m7_level} { incr high_shapes }
+    }
   }
 }
 set setting ""
 set setup [open flow/setup.tcl]
 regexp -line {set_routing_layers -signal (\S+)} [read $setup] -> setting
 close $setup
-verdict routing_layers [expr {$high_shapes == 0 && [regexp {^M[12]-M7$} $setting]}] "$high_shapes signal shapes above M7, flow signal layers $setting"
+verdict routing_layers [expr {$high_shapes == 0 && [regexp {^M[12]-M7$} $setting]}] "$high_shapes signal shapes above M7 in $routed_nets routed nets, flow signal layers $setting"
 
 # M7 reservation
 # Tracks 32 to 63 of every 96 are covered by obstructions and carry none of the block's own shapes.
