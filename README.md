@@ -8,57 +8,69 @@ ordered against the completions and forwarded to the device before the host is
 told they are done. The block is one flat level, `atu`, on the ASAP7 kit at
 1.1 GHz, with about 53,000 standard cells and ten SRAM macros.
 
-<img src="runs/place_r04.png" width="300" alt="Placed layout of atu, run r04">
+<img src="runs/final_r07.png" width="300" alt="Layout of atu, run r07">
 
-The picture is the placed design of run r04 (commit 0b311a5): the four
+The picture is the first routed layout, run r07 (commit 03e277d): the four
 translation cache ways in two columns beside the device pins on the west edge,
 the invalidation queue and pending-table banks along the north, the response
 capture under its pins in the north-east corner, and the walk cache pair on
-the east.
+the east. Detailed routing was stopped after its second pass in that run.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size, the bench
-passes, and the flow reaches detailed placement in `make`. The clock tree and
-global route have run once on an earlier placement (r03), and detailed
-routing, the GDS and the whole sign-off run are the next work. RTL freeze is
-not declared yet. The figures below come from commit 0b311a5 unless the row
-names another.
+The design is **not signed off**. `make signoff` has taken the full design to
+a filled GDS and run every sign-off check on it in both modes at every corner
+(run r07), with detailed routing stopped after its second pass, so routing,
+DRC, LVS, slack and electrical checks fail there. The RTL is frozen (see
+`doc/plan.rst`, section "RTL freeze"). The figures below come from run r07 at
+commit 03e277d unless the row names another run.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 6 cycles | 5 cycles | bench `test=workload`, 858a37d |
-| Hit throughput | 100% | 100% | bench `test=workload`, 858a37d |
-| Core clock at SS, 0.63 V, 100 C | 909 ps | -40.3 ps WNS after placement, ideal clocks | r04, 0b311a5 |
-| Core clock at SS after the tree | 909 ps | -0.6 ps WNS at global route, repaired | r03, 858a37d |
-| Hold at FF | met | met at global route, repaired (6,651 + 493 hold cells) | r03, 858a37d |
-| Outline | 1.25:1, taller than wide | 161.568 x 201.960 um core (1.2500) | r04, 0b311a5 |
-| Utilization at the floorplan | 50% | 50.2% | r04, 0b311a5 |
-| SLVT share | at most 32% of cells | 14.3% after placement (`make vt-share`) | r02, 858a37d |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Signal layers | M1 to M7, one third of M7 free | 864 of 2,579 M7 tracks blocked (33.5%), no M7 guide in them | r03, r04 |
+| Hit latency | at most 6 cycles | 5 cycles | r07 (sign-off bench) |
+| Hit throughput | 100% | 100% | r07 (sign-off bench) |
+| Core clock at SS, 0.63 V, 100 C | 909 ps | setup -59.4 ps in `func`, 78 endpoints, on the unfinished route | r07 |
+| Hold at FF | met | -7.9 ps, 9 endpoints on host invalidation inputs | r07 |
+| Outline | 1.25:1, taller than wide | core 161.568 x 201.960 um (1.2500), die 165.024 x 206.280 um | r04, r07 |
+| Utilization at the floorplan | 50% | 50.2% | r04 |
+| SLVT share | at most 32% of cells | 13.3% | r07 (`make vt-share`) |
+| Static IR drop | at most 3% per rail | VDD 2.14%, VSS 1.18% | r07 (sign-off `ir`) |
+| Signal layers | M1 to M7, one third of M7 free | 864 of 2,579 M7 tracks reserved (33.5%), no signal shape in them | r07 |
+| Clock tree | tree slew 100 ps, sink slew 60 ps | worst 64.9 and 48.6 ps at SS, register skew 37.5 ps | r07 (`make clock-report`) |
+| Power | | 66.5 mW at TT on the workload, 41.9 mW of it in the macros | r07 |
+| Line and branch coverage | at least 90% | 99.6% and 99.2% | r07 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r07 |
 | Revision B | signs off by ECO | not started | |
 
 What is closed: the specification and its review, the protocol models, the
-RTL of every unit, the testbench with twelve runs, line and branch coverage
-(99.6% and 99.0%), the constraints for `func` and `shift`, the floorplan and
-placement at full size, and the own checks on the placed design (scan shift
-through all 16 chains, the four-state run after reset, the SLVT share).
+RTL of every unit, the bench with twelve runs, coverage and the mutant bars,
+the constraints for `func` and `shift`, the floorplan, placement, scan, the
+clock tree and global routing at full size, the GDS, the RTL freeze with its
+outline, and the own checks on the final layout: scan shift through all 16
+chains, the four-state run after reset, the SLVT share, the clock report at
+every corner and mode, and the floorplan, pin-side and M7 checks. Each own
+check is seen to fail on a bad copy in `make signoff`.
 
-What is open:
+What is open (each sign-off miss stands in `signoff/pending` with its figure):
 
-- The mutant bar over all modules: 25 of 30 caught, 26 needed (`signoff/pending`).
-- Setup at placement is down to -40.3 ps after the pin change, with the worst
-  path in the walk control arbiter, which needs an RTL fix.
-- The clock-pin slew on the tree is over 60 ps at 414 pins at SS (r03).
-- Detailed routing, the GDS, the whole sign-off run with the drop analysis,
-  and the clock report on the final layout.
+- Detailed routing does not finish in a session on the r05 placement: three
+  quarters of its violations lie at the west end of the response fence,
+  where legalization packed the capture flops, hold cells and port buffers
+  into every site. The next placement gives the fence the whole host strip
+  and keeps the clock buffers of its flops inside it.
+- Routing, DRC and LVS follow from the unfinished route (r07).
+- Setup (-59.4 ps) and hold (-7.9 ps) at sign-off, and 28 slew pins and one
+  capacitance pin at SS, all on the unfinished route (r07). The timing ECO
+  stage on the routed database is not yet written.
+- runs/signoff.csv holds no recorded figures yet.
 - The full-reset detector counts 64 core cycles, so a 100 ns overlap is a
   full reset only at clocks up to about 1.5 ns; the bench's `reset_min` run
   fails at slower clocks, which lie outside the specification.
-- The counterexamples of the protocol models are written as bench cases in
-  `doc/models.rst`, and most are not yet in the bench.
-- RTL freeze, revision B and the hand-off views.
+- Four mutants survive over all modules and three in control logic, within
+  the bars; `doc/verification.rst` gives each one's reason.
+- Revision B.
+
+The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
@@ -78,7 +90,9 @@ Icarus Verilog and GNU make. The protocol models need Debian's `rumur`.
 | `make own-checks` | the scan shift, four-state and SLVT share checks, each with its bad input |
 | `make cts`, `make route`, `make final` | the clock tree, routing and GDS stages |
 | `make model` | the Murphi models of the shootdown ordering (outside CI) |
-| `make signoff` | the whole sign-off run on the routed block |
+| `make signoff` | rebuilds every stage from a clean checkout to the GDS, runs `signoff run signoff/atu.toml`, then the own checks with their bad copies; fails if either fails |
+| `make signoff FLOW_THREADS=8 FLOW_ROUTE_END_ITER=1` | the same at a pinned thread count (the stages repeat exactly at a fixed count), with detailed routing stopped after pass 1, as in run r07 |
+| `scripts/drc_map.py REPORT` | sums a detailed-routing violation report by type, layer, 10 um bin and net |
 
 `build/` is a work area that a clean checkout does not have. Link it to a
 folder outside the checkout to keep long results between checkouts.
@@ -94,4 +108,3 @@ folder outside the checkout to keep long results between checkouts.
 - `doc/integration.rst`: notes for chip integration
 - `runs/index.rst`: the runs and what each decided
 
-The design is flat, so the flat-timing check across a hierarchy does not apply.
