@@ -1,6 +1,8 @@
 # Nanton-ATU block build
 
 SIGNOFF_CORES ?= 8
+# Extra flags of the whole sign-off run, such as --record after a change that moves its figures
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/atu.toml
 
 .PHONY: all check ci-function bench early model power-sources signoff clean
@@ -40,7 +42,7 @@ power-sources: build/flow/atu_power.toml
 # Whole sign-off of the routed block, then the own checks
 # The own checks run even when sign-off fails, and make fails if either does.
 signoff: final build/flow/atu_power.toml
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) -k own-checks clock-report clock-report-bad floorplan-check-final floorplan-check-final-bad || status=1; \
 	exit $$status
 

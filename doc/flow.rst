@@ -11,7 +11,9 @@ Running the flow
 ----------------
 
 Run the targets from the project root. Every run uses eight threads, which you
-can change with ``FLOW_THREADS``, and no stage may take more than 20 GB.
+can change with ``FLOW_THREADS``; the stages repeat exactly at a fixed thread
+count, and the count enters each stage's input hash. No stage may take more
+than 20 GB, except detailed routing, which may take 36 GB.
 
 =====================  ================================================================
 Target                 Result
@@ -25,6 +27,16 @@ Target                 Result
 ``make timing-place``  ``build/flow/timing_place.rpt``, slow corner, functional mode
 ``make flow-ci``       the flow through global placement and scan stitching, then the
                        floorplan check on that database and on a broken copy of it
+``make cts``           clock trees, port and SRAM branches, repair at both corners
+``make route``         global route with repair and antenna repair, then detailed
+                       routing; ``FLOW_ROUTE_END_ITER=N`` stops the router after pass
+                       N and keeps its violations
+``make final``         fill, supply connection, ``atu_final.odb``, DEF and GDS
+``make signoff``       ``make final``, the bump feed points, ``signoff run``, then the
+                       own checks with their bad copies; ``SIGNOFF_FLAGS=--record``
+                       records the figures in ``runs/signoff.csv``
+``make clock-report``  insertion delay, skew at the port registers and clock-pin slew
+                       on the final layout, at each corner and mode
 =====================  ================================================================
 
 Synthesis takes its sources from ``design.json``. To try the flow on other
@@ -49,7 +61,22 @@ Stage               Work
 ``detail_place``    Port buffers, one tie cell per tied pin, electrical repair,
                     legalization.
 ``timing_place``    Setup and hold report with ideal clocks.
+``cts``             Trees of BUFx12 with clock wires estimated on M5, SRAM clock
+                    gates hung on the register tree at a lead for their hold, late
+                    port registers moved to branches, setup repair at SS and hold
+                    repair at FF, new cells gathered into the response fence.
+``global_route``    Routing on M2 to M7 out of the M7 stripes, repair on the routed
+                    estimates, antenna repair.
+``detail_route``    Detailed routing on M2 to M7, the violation report
+                    ``detail_route_drc.rpt``, and a check that no signal shape
+                    stands in an M7 stripe.
+``finish``          Filler cells, supply connection, the final database, DEF and
+                    GDS.
 ==================  ==================================================================
+
+``scripts/drc_map.py build/flow/detail_route_drc.rpt`` sums the router's
+violations by type, layer, 10 um bin and net, which shows where a route is
+held up.
 
 Each stage stops with an error when a constraint matches nothing, when an
 endpoint is left untimed, when a macro is loose, off the site grid, outside the
