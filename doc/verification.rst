@@ -62,8 +62,10 @@ Bench structure
 so that the edges of the two clocks drift past each other. Every model samples
 the outputs at the rising edge of its clock and drives its inputs at the
 falling edge, so that no model races the design, in RTL or in a netlist
-without delays. No output is judged until eight cycles after a reset starts,
-because a gate-level run begins from a random state.
+without delays. No output is judged or answered until eight cycles into the
+run's first reset, because a gate-level run begins from a random state and the
+reset reaches the logic only through its synchronizers. In a later reset, what
+the agent sends in the first eight cycles is a real transfer and is judged.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +94,7 @@ because a gate-level run begins from a random state.
        a run marks. Reads held, released at an exact cycle, or held through
        resets. Invalidations at chosen cycles, ``host_done_ready`` at random.
      - Every read address is a word that an open request walks through, the
-       walker number is below 16 and has no other read outstanding, the
+       walker number is below ``NUM_WALKERS`` (24) and has no other read outstanding, the
        generation is the current one. Dones in arrival order, each after the
        device acknowledged its invalidation. ``host_rsp_ready`` high whenever
        the agent is out of reset and its sweep.
