@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Timing is at the SS
-corner in ``func`` mode, WNS and TNS for setup and hold the worst hold slack,
-with ideal clocks until the clock tree exists. Area is the standard-cell area
+corner in ``func`` mode, WNS and TNS for setup, and Hold the worst hold slack,
+at SS with ideal clocks until the clock tree exists and at FF after it. Area is the standard-cell area
 without macros. A dash marks a figure that the stage reached does not give.
 
 =====  =========  =================  ========  ========  =======  ========  =====  ===========
@@ -16,6 +16,7 @@ r04    0b311a5    detailed place     -40.3     -2,069    +26.0    \-        \-  
 r05    e62eb81    global route       -21.8     -22.3     met      0         \-     \-
 r06    0a926eb    detailed route     \-        \-        \-       0         6,404  \-
 r07    03e277d    sign-off, pass 1   -59.4     -669      -7.9     0         9,444  9,003
+r08    ffa7d23    global route       -17.2     \-        -52.8    0         \-     \-
 =====  =========  =================  ========  ========  =======  ========  =====  ===========
 
 Records
@@ -30,3 +31,4 @@ Records
    r05_clock_tree_route_from_make
    r06_first_detailed_route
    r07_first_signoff
+   r08_trial_fence_strip
