@@ -17,6 +17,7 @@ r05    e62eb81    global route       -21.8     -22.3     met      0         \-  
 r06    0a926eb    detailed route     \-        \-        \-       0         6,404  \-
 r07    03e277d    sign-off, pass 1   -59.4     -669      -7.9     0         9,444  9,003
 r08    ffa7d23    global route       -17.2     \-        -52.8    0         \-     \-
+r09    0721282    global route       -35.1     -78.6     -7.6     0         \-     \-
 =====  =========  =================  ========  ========  =======  ========  =====  ===========
 
 Records
@@ -32,3 +33,4 @@ Records
    r06_first_detailed_route
    r07_first_signoff
    r08_trial_fence_strip
+   r09_trial_input_hold_at_route

@@ -56,8 +56,13 @@ What is open (each sign-off miss stands in `signoff/pending` with its figure):
 - Detailed routing does not finish in a session on the r05 placement: three
   quarters of its violations lie at the west end of the response fence,
   where legalization packed the capture flops, hold cells and port buffers
-  into every site. The next placement gives the fence the whole host strip
-  and keeps the clock buffers of its flops inside it.
+  into every site (r07, 9,444 violations after pass 1). Two attempts have
+  missed, each judged at global route and kept as a patch in `runs/`: a
+  fence over the whole host strip (r08) clocked the capture flops up to
+  120 ps late and stalled hold repair, and repairing input hold at global
+  route only (r09) left the same packing and worse timing. Cell padding in
+  the fence crashes the detailed placer. The next attempt places the capture
+  flops along the fence in the order of their pins.
 - Routing, DRC and LVS follow from the unfinished route (r07).
 - Setup (-59.4 ps) and hold (-7.9 ps) at sign-off, and 28 slew pins and one
   capacitance pin at SS, all on the unfinished route (r07). The timing ECO
