@@ -18,6 +18,7 @@ r06    0a926eb    detailed route     \-        \-        \-       0         6,40
 r07    03e277d    sign-off, pass 1   -59.4     -669      -7.9     0         9,444  9,003
 r08    ffa7d23    global route       -17.2     \-        -52.8    0         \-     \-
 r09    0721282    global route       -35.1     -78.6     -7.6     0         \-     \-
+r10    244b0f7    detailed place     \-        \-        \-       \-        \-     \-
 =====  =========  =================  ========  ========  =======  ========  =====  ===========
 
 Records
@@ -34,3 +35,4 @@ Records
    r07_first_signoff
    r08_trial_fence_strip
    r09_trial_input_hold_at_route
+   r10_trial_fence_legalize

@@ -61,8 +61,11 @@ What is open (each sign-off miss stands in `signoff/pending` with its figure):
   fence over the whole host strip (r08) clocked the capture flops up to
   120 ps late and stalled hold repair, and repairing input hold at global
   route only (r09) left the same packing and worse timing. Cell padding in
-  the fence crashes the detailed placer. The next attempt places the capture
-  flops along the fence in the order of their pins.
+  the fence crashes the detailed placer. Run r10 found the cause: global
+  placement spreads the capture flops under their pins, and the legalizer's
+  group placement then packs every fenced cell against the fence's two side
+  edges. The next attempt legalizes the fence's cells without the group
+  placement; a first try at that failed the placement check.
 - Routing, DRC and LVS follow from the unfinished route (r07).
 - Setup (-59.4 ps) and hold (-7.9 ps) at sign-off, and 28 slew pins and one
   capacitance pin at SS, all on the unfinished route (r07). The timing ECO
