@@ -68,3 +68,7 @@ min = 100
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 34042
