@@ -107,42 +107,6 @@ proc check_sram_clocks {} {
   }
 }
 
-# Bring repair cells into the fences
-# The response fence is exclusive, so a buffer that repair puts between a fenced cell and its pin would be legalized outside and routed back in.
-# A new cell joins a fence when every fenced cell that it touches is in that fence. Chains join from the fence outward.
-proc gather_into_fences {old_names} {
-  set waiting {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $old_names [$inst getName]] && [$inst getGroup] eq "NULL"} { lappend waiting $inst }
-  }
-  set gathered 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    set still {}
-    foreach inst $waiting {
-      set groups {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        foreach other [$net getITerms] {
-          set group [[$other getInst] getGroup]
-          if {$group ne "NULL" && $group ni $groups} { lappend groups $group }
-        }
-      }
-      if {[llength $groups] == 1} {
-        [lindex $groups 0] addInst $inst
-        incr gathered
-        set changed 1
-      } else {
-        lappend still $inst
-      }
-    }
-    set waiting $still
-  }
-  return $gathered
-}
-
 # Find the SRAM clock gates
 # Each drives the clock pin of a macro. Its own clock pin leaves core_clk until the register tree is built, so the builder neither balances the SRAMs with the registers nor gives them a macro tree.
 set sram_gates {}
@@ -382,7 +346,6 @@ report_scene_slacks
 # Repair setup and hold
 # Setup is worst at the slow corner and hold at the fast one. Hold keeps 5 ps in hand for the difference between these estimates and the extracted wires, and is repaired again at global route.
 # The HB delay cells are freed for hold alone, since one of them replaces two or three of the smallest buffers on a scan path.
-set old_names [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]]
 repair_timing -setup -verbose
 unset_dont_use [get_lib_cells */HB*]
 set cells_before [llength [$block getInsts]]
@@ -390,7 +353,6 @@ repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*]
 check_sram_clocks
 puts "flow: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-puts "flow: [gather_into_fences $old_names] repair cells join the response fence"
 
 # Legalize the repairs
 detailed_placement

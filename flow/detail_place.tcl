@@ -5,17 +5,10 @@ read_stage scan_stitch
 read_constraints func
 
 # Buffer the ports
-# The response bus buffers join the fence with the capture registers, since the fence lies under the bus pins and no other cell may enter it.
+# Each response port buffer goes into its slot beside its capture register, FIRM, as global placement left room for it.
 buffer_ports
-set block [ord::get_db_block]
-set fence [$block findGroup response_capture]
-foreach bterm [$block getBTerms] {
-  if {![string match host_rsp_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getGroup] eq "NULL"} { $fence addInst $inst }
-  }
-}
+source flow/capture.tcl
+place_capture 1
 
 # Give every tied pin its own tie cell
 # Synthesis ties unused SRAM data bits to one cell each, and the timer leaves such a net at any slew.

@@ -210,45 +210,14 @@ create_blockage -soft -region [list [expr {$tc_channel_x0 + $halo}] [expr {$tc_t
 create_blockage -soft -region [list [expr {$wc_channel_x0 + $halo}] [expr {$wc_top - $mouth}] [expr {$wc_channel_x1 - $halo}] $wc_top]
 create_blockage -soft -region [list [expr {$wc_channel_x0 + $halo}] $wc_bottom [expr {$wc_channel_x1 - $halo}] [expr {$wc_bottom + $mouth}]]
 
-# Fence the response capture
-# The capture registers and the PTE select stay in the north-east corner, close to the north pins now and to the upper east edge in revision B.
-# The response pins take four M5 pitches a pin, and the fence lies under their east part, at most 68 um from the east edge so that
-# revision B's pins there stay close. At two pitches a pin over a 57 um fence at 45% density, the pins' descent and the PTE select
-# overflowed global routing by up to 14 tracks a tile.
-set response_pattern {u_rsp_in/*}
-set response_insts [lsearch -all -inline -glob -index 1 [lmap inst [$block getInsts] {list $inst [$inst getName]}] $response_pattern]
-if {![llength $response_insts]} {
-  utl::error FLW 14 "no instance matches $response_pattern"
-}
-set response_area 0.0
-foreach entry $response_insts {
-  set master [[lindex $entry 0] getMaster]
-  if {[regexp {^DFFHQNx([0-9])_(.*)$} [$master getName] -> drive suffix]} {
-    set master [[ord::get_db] findMaster SDFHx${drive}_$suffix]
-  }
-  set response_area [expr {$response_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set m5_pitch [expr {double([lindex [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] 2]) / $dbu}]
-set response_pins [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] host_rsp_*]]
-set fence_density 0.35
-set response_span [expr {ceil($response_pins * 4 * $m5_pitch)}]
-set fence_width [expr {min($response_span, 68.0)}]
-set fence_height [expr {ceil($response_area / $fence_density / $fence_width / $row_height) * $row_height}]
-set fence_box [list [expr {$core_x1 - $fence_width}] [expr {$core_y1 - $fence_height}] $core_x1 $core_y1]
-set region [odb::dbRegion_create $block response_capture]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}[lmap value $fence_box {expr {round($value * $dbu)}}]
-set group [odb::dbGroup_create $region response_capture]
-foreach entry $response_insts {
-  $group addInst [lindex $entry 0]
-}
-puts [format "flow: fence response_capture %.1f x %.1f um for %d cells of %.1f um2" $fence_width $fence_height [llength $response_insts] $response_area]
-
 # Keep the upper east edge sparse
-# Revision B brings the response bus in on this edge, and its buffers need room between the pins and the fence.
-# The band is a soft blockage, since the detailed placer treats a partial one as hard and fails on the taps under it (DPL-0004).
+# Revision B brings the response bus in on this edge, to the capture registers in the band under the north pins, and its buffers need room
+# between those pins and the band. The band along the edge runs from mid-height to the capture band (flow/capture.tcl).
+# It is a soft blockage, since the detailed placer treats a partial one as hard and fails on the taps under it (DPL-0004).
+source flow/capture.tcl
 set east_band 10.0
-create_blockage -soft -region [list [expr {$core_x1 - $east_band}] [expr {($core_y0 + $core_y1) / 2}] $core_x1 [lindex $fence_box 1]]
+set capture_bottom [expr {$core_y1 - $capture_rows * $row_height}]
+create_blockage -soft -region [list [expr {$core_x1 - $east_band}] [expr {($core_y0 + $core_y1) / 2}] $core_x1 $capture_bottom]
 
 # Reserve M7 for the chip mesh
 # Vertical stripes of 32 tracks in every 96 across the die stay free of the block's own wires.
@@ -331,7 +300,12 @@ place_edge_pins west [expr {$tc_mid + 32}] [expr {$core_y1 - 4}] {
 }
 
 # North edge
-# Invalidations, dones and reads share the west part over the tracker strip, and the response bus spreads over its fence on the east part.
+# Invalidations, dones and reads share the west part over the tracker strip, and the response bus spreads over the east part,
+# four M5 pitches a pin, above the capture band. At two pitches a pin over a 57 um fence, the pins' descent and the PTE select
+# overflowed global routing by up to 14 tracks a tile.
+set m5_pitch [expr {double([lindex [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] 2]) / $dbu}]
+set response_pins [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] host_rsp_*]]
+set response_span [expr {ceil($response_pins * 4 * $m5_pitch)}]
 place_edge_pins north [expr {$core_x0 + 4}] [expr {$core_x1 - $response_span - 2}] {
   {host_inv_ready host_inv_valid host_inv_data}
   {host_done_ready host_done_valid host_done_data}

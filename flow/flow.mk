@@ -61,7 +61,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.hash
 	$(call flow_stage,synth)
 
 # Floorplan, macros, pins and taps
-$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.odb flow/floorplan.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/synth.odb flow/floorplan.tcl flow/capture.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.hash
@@ -82,7 +82,7 @@ $(FLOW_BUILD)/scan_swap.odb: $(FLOW_BUILD)/scan_swap.hash
 	$(call flow_stage,scan_swap)
 
 # Global placement
-$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/scan_swap.odb flow/global_place.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/scan_swap.odb flow/global_place.tcl flow/capture.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.hash
@@ -96,7 +96,7 @@ $(FLOW_BUILD)/scan_stitch.odb: $(FLOW_BUILD)/scan_stitch.hash
 	$(call flow_stage,scan_stitch)
 
 # Repair and detailed placement
-$(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/scan_stitch.odb flow/detail_place.tcl flow/setup.tcl $(FLOW_SDC) FORCE
+$(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/scan_stitch.odb flow/detail_place.tcl flow/capture.tcl flow/setup.tcl $(FLOW_SDC) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/detail_place.hash

@@ -34,46 +34,9 @@ proc report_scene_slacks {when} {
   }
 }
 
-# Bring new cells into the fence of their neighbours
-# The response fence is exclusive, so a buffer that repair puts between a fenced cell and its pin or another fenced cell would be legalized outside and routed back in.
-# A new cell joins the fence when every fenced cell that it touches is in that one fence. Chains of new cells join from the fence outward.
-proc gather_into_fences {old_names} {
-  set block [ord::get_db_block]
-  set waiting {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $old_names [$inst getName]] && [$inst getGroup] eq "NULL"} { lappend waiting $inst }
-  }
-  set gathered 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    set still {}
-    foreach inst $waiting {
-      set groups {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        foreach other [$net getITerms] {
-          set group [[$other getInst] getGroup]
-          if {$group ne "NULL" && $group ni $groups} { lappend groups $group }
-        }
-      }
-      if {[llength $groups] == 1} {
-        [lindex $groups 0] addInst $inst
-        incr gathered
-        set changed 1
-      } else {
-        lappend still $inst
-      }
-    }
-    set waiting $still
-  }
-  return $gathered
-}
-
 # Adjust the layers
 # M2 carries the pin escapes of the dense rows, so the router plans it at 60% of its tracks.
-# The other layers keep less than the platform's 0.25, which left overflows over the host pins and the west end of the response fence.
+# The other layers keep less than the platform's 0.25, which left overflows over the host pins and the west end of the former response fence.
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
@@ -112,7 +75,6 @@ report_scene_slacks "global route"
 # Setup first at the slow corner, then hold at the fast one with the HB delay cells freed as after the tree.
 # Moved cells are routed again incrementally.
 global_route -start_incremental
-set old_names [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]]
 repair_design
 repair_timing -setup -verbose
 unset_dont_use [get_lib_cells */HB*]
@@ -120,7 +82,6 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*]
 puts "flow: hold repair after global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
-puts "flow: [gather_into_fences $old_names] repair cells join the response fence"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_repaired.rpt -verbose

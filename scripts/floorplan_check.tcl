@@ -164,21 +164,50 @@ foreach row [$block getRows] {
 }
 verdict rows [expr {$short_rows == 0}] "$short_rows row segments are shorter than 14 um"
 
-# Fence and blockages
-set fence_ok 0
-foreach region [$block getRegions] {
-  if {[$region getName] ne "response_capture"} continue
-  foreach box [$region getBoundaries] {
-    lassign [box_um $box] x0 y0 x1 y1
-    if {abs($x1 - $core_x1) < 0.1 && abs($y1 - $core_y1) < 0.1 && $core_x1 - $x0 <= 70 && $core_y1 - $y0 <= 70} { set fence_ok 1 }
+# Response capture and blockages
+# Each response port's register sits in the band of rows under the north pins; in the base it also lies within 3 um of its pin in x.
+# Revision B moves the data and tag pins to the east edge and leaves the registers where they are.
+set band_rows 17
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set band_bottom [expr {$core_y1 - $band_rows * $row_height - 1e-3}]
+set registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_rsp_in/line_(data|tag)\\\[([0-9]+)\\\]} $name -> field bit]} {
+    dict set registers "host_rsp_$field\[$bit\]" $inst
+  } elseif {[regexp {^u_rsp_in/line_(err|valid)\$} $name -> field]} {
+    dict set registers host_rsp_$field $inst
+  } elseif {[regexp {^u_rsp_in/ready\$} $name]} {
+    dict set registers host_rsp_ready $inst
   }
 }
-verdict response_fence $fence_ok "the response capture fence sits in the north-east corner, within 70 um of both edges"
+set capture_faults {}
+set capture_ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match host_rsp_* $name]} continue
+  incr capture_ports
+  if {![dict exists $registers $name]} { lappend capture_faults "$name has no register"; continue }
+  lassign [box_um [[dict get $registers $name] getBBox]] x0 y0 x1 y1
+  lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] px0 py0 px1 py1
+  set pin_x [expr {($px0 + $px1) / 2}]
+  if {$y0 < $band_bottom} { lappend capture_faults [format "%s register at y %.2f under the band" $name $y0] }
+  if {$revision ne "b" && ($pin_x < $x0 - 3.0 || $pin_x > $x1 + 3.0)} {
+    lappend capture_faults [format "%s register at x %.2f to %.2f, pin at %.2f" $name $x0 $x1 $pin_x]
+  }
+}
+set capture_band 0
+foreach blockage [$block getBlockages] {
+  lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
+  if {[$blockage isSoft] && abs($y1 - $core_y1) < 0.1 && abs($x1 - $core_x1) < 0.1 && abs($y0 - $band_bottom) < 0.1} { incr capture_band }
+}
+verdict response_capture [expr {$capture_ports == 524 && ![llength $capture_faults] && $capture_band == 1}] \
+  "[expr {$capture_ports - [llength $capture_faults]}] of $capture_ports response registers in the band of $band_rows rows under the north pins, $capture_band band blockage[expr {[llength $capture_faults] ? "; [join [lrange $capture_faults 0 4] {; }]" : ""}]"
 set soft 0
 set east_band 0
 foreach blockage [$block getBlockages] {
   lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
-  if {![$blockage isSoft]} continue
+  if {![$blockage isSoft] || abs($y1 - $core_y1) < 0.1} continue
   if {abs($x1 - $core_x1) < 0.1 && $y0 >= ($core_y0 + $core_y1) / 2 - 0.1} {
     incr east_band
   } else {
