@@ -27,6 +27,7 @@ optimize_mirroring
 check_placement -verbose
 
 # Report the placed utilization
+set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
