@@ -20,7 +20,7 @@ Target                 Result
 =====================  ================================================================
 ``make synth``         ``build/flow/synth.odb``, the flat netlist ``atu_synth.v`` and
                        the cell count in ``COUNT.txt``
-``make floorplan``     outline, macros, pins, taps, blockages and the response fence
+``make floorplan``     outline, macros, pins, taps and blockages
 ``make pdn``           power grid
 ``make place``         scan swap, global placement, scan chains, repair and detailed
                        placement
@@ -52,19 +52,19 @@ Stage               Work
                     units kept apart so that cells keep their instance path.
                     ``DFFHQx4`` is not used, because it has no scan twin.
 ``floorplan``       Outline from the synthesized area, macros, rows and taps,
-                    channel-mouth and east-band blockages, response fence, M7 stripes
-                    and pins.
+                    channel-mouth and east-band blockages, M7 stripes and pins.
 ``pdn``             Rails on M1 and M2, straps on M5 to M9, SRAM grids.
 ``scan_swap``       Every ``DFFHQN`` flop is rebuilt as the ``SDFH`` of the same drive.
-``global_place``    Timing- and routability-driven placement at a density of 0.6.
+``global_place``    Response capture registers placed under their pins, then timing-
+                    and routability-driven placement at a density of 0.6.
 ``scan_stitch``     Sixteen chains by location.
-``detail_place``    Port buffers, one tie cell per tied pin, electrical repair,
-                    legalization.
+``detail_place``    Port buffers (the response ones beside their registers), one tie
+                    cell per tied pin, electrical repair, legalization.
 ``timing_place``    Setup and hold report with ideal clocks.
 ``cts``             Trees of BUFx12 with clock wires estimated on M5, SRAM clock
                     gates hung on the register tree at a lead for their hold, late
                     port registers moved to branches, setup repair at SS and hold
-                    repair at FF, new cells gathered into the response fence.
+                    repair at FF.
 ``global_route``    Routing on M2 to M7 out of the M7 stripes, repair on the routed
                     estimates, antenna repair.
 ``detail_route``    Detailed routing on M2 to M7, the violation report
@@ -128,11 +128,21 @@ clear of each macro. A row between a macro and its east or west neighbour is
 either absent or at least 14 um long, so every row keeps its taps.
 
 Soft blockages cover the ends of the TC and WC channels, and a soft 10 um band
-runs along the upper east edge for the buffers of revision B. The response
-capture (``u_rsp_in``) is fenced in the north-east corner under the response
-pins. The fence is as wide as those pins and deep enough for its cells after
-the scan swap at 45% density. Tracks 32 to 63 of every 96 on M7 carry routing
+runs along the upper east edge, from mid-height to the capture band, for the
+buffers of revision B. Tracks 32 to 63 of every 96 on M7 carry routing
 obstructions over the whole die and are left to the chip mesh.
+
+The response capture registers and their port buffers are placed by script
+(``flow/capture.tcl``) in a band of 17 rows (4.59 um) under the response pins,
+x 62.2 to 163.3 um. The pins, west to east, are dealt into columns of 17, one
+pin a row from the top. Each register sits just east of its port buffer, which
+sits at its pin's x, so the input wire is a short M5 drop. The column pitch is
+3.26 um for a 1.67 um pair, and the rest is left for the hold and repair cells
+of the same bits. Both cells are FIRM, so no legalization moves them, and a
+soft blockage over the band keeps the global placer's other cells out. The PTE
+select lands just below the band. An exclusive fence was used before, but the
+legalizer's group placement packed its cells against the fence's side edges,
+and the packed columns did not route.
 
 Pins
 ----
@@ -147,7 +157,7 @@ West   From the south: the request channel beside the lower TC ways, the
        completion channel at the height where the read pins meet, then
        ``dev_link_up``, the invalidation and the acknowledgment channels.
 North  From the west: host invalidation and done over the tracker strip, host
-       reads, then the response channel over its fence.
+       reads, then the response channel over its capture band.
 South  Scan chains 0 to 6 under the device band. The rest share the stretch
        east of the TC cluster: chains 7 to 14, ``scan_en``, ``test_mode``, the
        ring input, the clocks and resets, the ring output and chain 15.

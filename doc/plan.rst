@@ -475,10 +475,9 @@ Pending banks   Centre north          Both ``fakeregfile_128x64``, between the T
                                       cluster and the walkers, orientation chosen
                                       at the trial placement
 Walker region   North-east            Walkers, walk control, host read port
-Response fence  North-east corner,    Capture registers and PTE select, within
-                about 46 x 47 um      about 70 um of the response pins on the
-                                      north edge and of the upper half of the east
-                                      edge
+Response        North edge under the  Capture registers and their port buffers,
+capture band    response pins, 17     one pin a row in columns of 17 under their
+                rows, x 62 to 163 um  pins. The PTE select sits just below.
 WC pair         South-east            Two ways facing a channel, R180 and MX, so
                                       their read pins face the walkers
 Ring strip      South, about 14 um    Ring node, registers, counters
@@ -494,7 +493,7 @@ clocks and resets on the south edge. The east edge is empty in the base
 revision. Revision B moves ``host_rsp_data`` and ``host_rsp_tag`` to the upper
 half of the east edge. A band about 10 um wide along the upper east edge is
 kept at low placement density, so that the revision B buffers between those
-pins and the fence fit without moving other cells. The pin order is given in
+pins and the capture band fit without moving other cells. The pin order is given in
 *Nanton-ATU integration notes*, section "Pins".
 
 Signals route on M1 to M7. Routing blockages keep 32 of each 96 vertical M7
@@ -548,7 +547,7 @@ select                 in Q2 beside the read pins, which meet at mid-height
                        of the channel. Q3 has a full cycle for the four
                        compares, and Q4 for the fixed-priority select, the
                        permission check and the wire to the device band.
-512-bit response into  The bus is captured at the pins inside the fence. Only
+512-bit response into  The bus is captured under its pins in the band. Only
 the walkers            the selected 64-bit PTE travels to the walkers, a
                        cycle later, and the walker loads it a cycle after
                        that.

@@ -1,12 +1,7 @@
 # Response capture placement
-#
-# Every host_rsp_* pin on the north edge gets a slot in a band of rows under the response pins, in the order of the pins.
-# The pins are dealt into columns of capture_rows pins, one pin a row from the top, so that each slot lies under its own pin.
-# A slot holds the port buffer at the pin's x and the register east of it; the rest of the column pitch stays free for the
-# hold and repair cells of that bit, and a soft blockage keeps the global placer's other cells out of the band.
-# Global placement places the registers and detailed placement their port buffers, both FIRM, so no legalization moves them.
 
-# Band depth in rows, and the sites kept west of each register for its port buffer
+# Deal the response pins into columns of capture_rows rows, one pin a row from the top, so that each register and its port buffer
+# sit under their own pin. The rest of each column pitch is left for the hold and repair cells of those bits.
 set capture_rows 17
 set capture_buffer_sites 6
 

@@ -160,9 +160,10 @@ detailed_placement
 
 # Time the tree
 # The clocks are propagated from here on, and the port budgets count from the mean register arrival.
+# The wires are estimated before the constraints are read, since the SDC picks its reference register by the arrivals that it sees then.
 set ::clock_tree_built 1
-read_constraints func 0
 estimate_parasitics -placement
+read_constraints func 0
 
 # Shorten the slow clock nets
 # The builder puts each buffer at a branch point of its H-tree. Where the registers of a branch lie beyond a macro, the buffer reaches them over 50 um of wire with a 100 ps edge.
@@ -334,8 +335,8 @@ foreach line $sram_report { puts "flow: $line" }
 
 # Read the constraints again
 # The timer keeps the clock network that it traced before the SRAM gates joined, and would call their macros unclocked.
-read_constraints func 0
 estimate_parasitics -placement
+read_constraints func 0
 check_sram_clocks
 
 # Report the tree before repair

@@ -68,7 +68,9 @@ if {$guides_in_stripes} {
 puts "flow: no M7 guide lies inside the [llength $stripes] reserved stripes"
 
 # Time the routes
+# The constraints are read again on the routed estimates, since the SDC picks its reference register by the arrivals that it sees.
 estimate_parasitics -global_routing
+read_constraints func 0
 report_scene_slacks "global route"
 
 # Repair on the routed wires
@@ -86,6 +88,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints func 0
 report_scene_slacks "repaired"
 
 # Repair antennas

@@ -60,9 +60,32 @@ foreach inst [dict keys $clock_of] {
 }
 puts "flow: [dict size $first_stages] synchronizer first stages"
 
+# Find the clock gate of a flop
+# Branches under different gates reach their flops at different times, so a hop between them needs hold delay at the fast corner.
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return "" }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 # Order a group of flops as a loop that starts and ends at its south edge
-# The west half is taken upward and the east half downward.
+# The west half is taken upward and the east half downward. The loop is cut into windows of loop_window um, and inside a window
+# the flops of one clock gate follow each other, starting with the gate that ended the window before.
+set loop_window 15.0
 proc loop_order {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set window [expr {round($::loop_window * $dbu)}]
   set placed [lmap inst $insts {
     set box [$inst getBBox]
     list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -71,7 +94,26 @@ proc loop_order {insts} {
   set half [expr {[llength $placed] / 2}]
   set west [lsort -integer -increasing -index 2 [lrange $placed 0 [expr {$half - 1}]]]
   set east [lsort -integer -decreasing -index 2 [lrange $placed $half end]]
-  lmap entry [concat $west $east] {lindex $entry 0}
+  set top [tcl::mathfunc::max {*}[lmap entry $placed {lindex $entry 2}]]
+  set windows {}
+  foreach entry $west {
+    dict lappend windows [expr {[lindex $entry 2] / $window}] [lindex $entry 0]
+  }
+  set turn [expr {$top / $window + 1}]
+  foreach entry $east {
+    dict lappend windows [expr {$turn + ($top - [lindex $entry 2]) / $window}] [lindex $entry 0]
+  }
+  set order {}
+  set last_gate ""
+  foreach key [lsort -integer [dict keys $windows]] {
+    set by_gate {}
+    foreach inst [dict get $windows $key] { dict lappend by_gate [gate_of $inst] $inst }
+    set gates [lsort [dict keys $by_gate]]
+    if {$last_gate in $gates} { set gates [concat [list $last_gate] [lsearch -all -inline -not -exact $gates $last_gate]] }
+    foreach gate $gates { lappend order {*}[dict get $by_gate $gate] }
+    set last_gate [lindex $gates end]
+  }
+  return $order
 }
 
 # Split the core flops into 15 strips
