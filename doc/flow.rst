@@ -31,6 +31,8 @@ Target                 Result
 ``make route``         global route with repair and antenna repair, then detailed
                        routing; ``FLOW_ROUTE_END_ITER=N`` stops the router after pass
                        N and keeps its violations
+``make timing-eco``    sign-off's parasitics of the routed block
+                       (``make route-parasitics``), then the timing ECO stage
 ``make final``         fill, supply connection, ``atu_final.odb``, DEF and GDS
 ``make signoff``       ``make final``, the bump feed points, ``signoff run``, then the
                        own checks with their bad copies; ``SIGNOFF_FLAGS=--record``
@@ -70,8 +72,12 @@ Stage               Work
 ``detail_route``    Detailed routing on M2 to M7, the violation report
                     ``detail_route_drc.rpt``, and a check that no signal shape
                     stands in an M7 stripe.
+``eco``             On the routed block with sign-off's SPEF at SS and FF, repair of
+                    slew and capacitance, setup at SS with 10 ps in hand and hold at
+                    FF, legalization of the changed cells only, new wires for every
+                    changed net, and detailed routing, which may leave no violation.
 ``finish``          Filler cells, supply connection, the final database, DEF and
-                    GDS.
+                    GDS, from the ECO's database.
 ==================  ==================================================================
 
 ``scripts/drc_map.py build/flow/detail_route_drc.rpt`` sums the router's

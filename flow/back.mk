@@ -41,7 +41,7 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.hash
 	$(call flow_stage,detail_route,$(FLOW_ROUTE_MEMORY_KB))
 
 # Fill, final database, DEF and GDS
-$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/detail_route.odb flow/finish.tcl flow/setup.tcl FORCE
+$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/eco.odb flow/finish.tcl flow/setup.tcl FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/atu_final.gds: $(FLOW_BUILD)/finish.hash

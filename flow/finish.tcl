@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/setup.tcl
-read_stage detail_route
+read_stage eco
 set block [ord::get_db_block]
 
 # Fill the rows

@@ -1,0 +1,250 @@
+# Timing ECO on the routed block
+
+source flow/setup.tcl
+
+# Add the fast corner
+# Setup, slew and capacitance are judged at the slow corner and hold at the fast one, as after the tree.
+proc corner_libraries {corner} {
+  set libraries {}
+  foreach vt $::env(FLOW_VT) {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend libraries [lindex [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+    }
+  }
+  return $libraries
+}
+set macro_libraries [lmap macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46} {set _ $platform/lib/NLDM/$macro.lib}]
+foreach library [corner_libraries FF] { read_liberty $library }
+define_scene slow -mode default -liberty [concat [corner_libraries SS] $macro_libraries]
+define_scene fast -mode default -liberty [concat [corner_libraries FF] $macro_libraries]
+
+read_stage detail_route
+set block [ord::get_db_block]
+
+# Match sign-off's names
+# The tree builder escapes the slashes in the names that it derives from hierarchical nets, and sign-off drops those escapes before it extracts.
+# The names are plain while the SPEF is in use and are given back before the database is written.
+set escaped_names {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {![regsub -all {\\/} $name / plain]} continue
+  if {![$object rename $plain]} {
+    utl::error FLW 70 "$name cannot be renamed $plain, which is taken"
+  }
+  lappend escaped_names [list $object $name]
+}
+puts "flow: [llength $escaped_names] names lose their escaped slashes"
+
+set ::clock_tree_built 1
+read_constraints func 0
+
+# Read sign-off's parasitics
+# Nets that the repair changes fall back to placement estimates, so those are made first and the SPEF then replaces them on every routed net.
+# The constraints are read again on the extracted wires, since the SDC picks the reference register of the port budgets by the arrivals
+# that it sees, and the SPEF once more after them, since a load set later would not reach the reduced nets.
+set parasitics [expr {[info exists ::env(FLOW_ECO_PARASITICS)] ? $::env(FLOW_ECO_PARASITICS) : "build/signoff/route/parasitics"}]
+proc read_parasitics {parasitics} {
+  foreach scene {slow fast} corner {SS FF} {
+    set spef $parasitics/$corner.spef
+    if {![file exists $spef]} {
+      utl::error FLW 71 "$spef is missing"
+    }
+    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+    read_spef -corner $scene $spef
+    sta::set_path_divider /
+    puts "flow: read $spef for the $scene corner"
+  }
+}
+estimate_parasitics -placement
+read_parasitics $parasitics
+read_constraints func 0
+read_parasitics $parasitics
+
+# Hold the SPEF to the database
+# A loaded net without parasitics means a SPEF of another layout.
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [utl::teeStringEnd]
+set unannotated 0
+foreach line [split $annotation \n] {
+  set iterm [$block findITerm [string trim $line]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set loads [llength [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
+  if {$loads} { incr unannotated }
+}
+if {$unannotated} {
+  utl::error FLW 72 "$unannotated loaded nets have no parasitics in $parasitics"
+}
+puts "flow: every loaded net is annotated"
+
+proc report_scene_slacks {when} {
+  foreach scene {slow fast} {
+    set corner [sta::find_scene $scene]
+    puts [format "flow: %s, %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $when $scene \
+      [expr {1e12 * min(0, [sta::worst_slack_scene $corner max])}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e12 * min(0, [sta::worst_slack_scene $corner min])}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+  }
+  puts "flow: $when, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations"
+}
+
+# Report the routed timing
+set report $build/eco.rpt
+set stream [open $report w]
+puts $stream "Before the ECO"
+close $stream
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_scene_slacks "before the ECO"
+
+# Record the placement and the connections
+set placement {}
+foreach inst [$block getInsts] {
+  dict set placement $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set connections $net [net_pins $net] }
+}
+
+# Repair
+# Slew and capacitance first, then setup at the slow corner, then hold at the fast one with the HB delay cells freed as at global route.
+# Setup keeps 10 ps in hand for the changed nets, which carry placement estimates until they are routed.
+# Buffer removal stays off, because the router would have to merge two detailed routes that it does not hold.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use [get_lib_cells */HB*]
+report_scene_slacks "after repair"
+
+# Report the repaired timing
+# Changed nets carry placement estimates here.
+set stream [open $report a]
+puts $stream "After repair"
+close $stream
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Count the changes
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placement $inst]} {
+    dict set added $inst 1
+  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $placement $inst] 0]} {
+    dict set resized $inst 1
+  }
+}
+puts "flow: repair added [dict size $added] cells and resized [dict size $resized]"
+
+# Legalize the new and resized cells
+# Every other cell is locked for the placer, so that the routes around it stay valid, and then gets back its own status.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $added $inst] || [dict exists $resized $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets to route again
+# A net is routed again when one of its cells is new, resized or moved, or when its pins changed.
+set moved 0
+set touched_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placement $inst]} {
+    lassign [dict get $placement $inst] master location orient
+    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} continue
+    if {![dict exists $resized $inst]} { incr moved }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets $net 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {![dict exists $connections $net] || [dict get $connections $net] ne [net_pins $net]} { dict set touched_nets $net 1 }
+}
+set rewired 0
+foreach net [dict keys $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "flow: [llength [dict keys $touched_nets]] nets to route again, $rewired of them had wires, $moved unchanged cells moved"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt -verbose
+
+# Route in detail
+# The router can stop with DRT-1231 on a pin next to a new cell whose net was not touched. Such a net loses its wires too, and the router runs again.
+set_thread_count $::env(FLOW_THREADS)
+set passes {}
+if {[info exists ::env(FLOW_ROUTE_END_ITER)] && $::env(FLOW_ROUTE_END_ITER) ne ""} {
+  set passes [list -droute_end_iter $::env(FLOW_ROUTE_END_ITER)]
+  puts "flow: detailed routing stops after pass $::env(FLOW_ROUTE_END_ITER)"
+}
+set drc_report $build/eco_drc.rpt
+file delete $drc_report
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$passes} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {DRT-1231\]\s+Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || $pins eq ""} {
+    utl::error FLW 73 "detailed routing failed: $message"
+  }
+  foreach {match pin_name} $pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 74 "DRT-1231 names $pin_name, which is on no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "flow: $pin_name has no access point, its net [[$iterm getNet] getName] loses its wires"
+  }
+}
+
+# Count the violations
+set violations 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+puts "flow: $violations routing violations after the ECO"
+if {$violations} {
+  if {$passes eq ""} {
+    utl::error FLW 75 "detailed routing left $violations violations after the ECO"
+  }
+  utl::warn FLW 76 "detailed routing stopped early and left $violations violations"
+}
+
+# Check antennas
+check_antennas -report_file $build/eco_antennas.rpt
+
+check_constraints
+
+# Give back the escaped names
+foreach entry $escaped_names {
+  lassign $entry object name
+  if {![$object rename $name]} {
+    utl::error FLW 77 "$name cannot be given back, which is taken"
+  }
+}
+write_db $build/eco.odb
+puts "flow: wrote $build/eco.odb"
