@@ -190,8 +190,13 @@ does not contain yet.
      - The reply capture and the outstanding and orphan logic are reset only
        by a full reset. Outstanding is set from the port transfer itself, and
        drops taken during the reset are counted after it.
-     - Planned in ``test=core_reset`` (an acknowledgment and a response on
-       each of the first edges after ``core_rst_n`` falls)
+     - ``test=core_reset`` offers an acknowledgment and a response on each
+       of edges -1 to 6 of a core reset, one edge at a time and then all
+       together, and afterwards takes 34 invalidations through every queue
+       index and holds a walk on every walker. It fails on the current RTL.
+       An acknowledgment taken on the first edge after ``core_rst_n`` falls
+       frees its index but is not counted in ``ACK_DROPPED``, because the
+       match in ``atu_shootdown`` sees it before ``core_reset`` is high.
    * - S2
      - high
      - A large fill writes a set inside the window of a purge step, which
@@ -199,7 +204,9 @@ does not contain yet.
        4 KB invalidation skips the set and leaves the old 2 MB entry.
      - Only one fill or purge step is between its read and its write at a
        time.
-     - Planned in ``test=invalidate`` (that slot sequence)
+     - ``test=invalidate`` (a 2 MB fill into the set of another PASID's
+       4 KB purge, at 25 offsets from -12 to 12 cycles, then a 4 KB
+       invalidation of another page of the 2 MB page)
    * - S3
      - medium
      - Resets overlap by 30 ns, which the specification did not define. A
@@ -229,8 +236,9 @@ does not contain yet.
        two, and lookups get no slot for about 512 cycles.
      - A new fill or purge step starts at most every fourth slot while
        requests wait, and fills and purge steps alternate.
-     - ``test=invalidate`` checks the hit rate under purges. The rate under
-       fills and purges together is planned there.
+     - ``test=invalidate`` checks the hit rate under purges, and the lookup
+       rate (at least half the cycles) and hit rate under a full purge while
+       96 held walks fill the cache
    * - S6
      - low
      - ``STATUS`` had reset value 0, but its first readable value after a
@@ -251,9 +259,9 @@ does not contain yet.
        the high half unspecified.
      - The write clears all 48 bits, an event in the same cycle counts after
        the clear, and the high-half snapshot keeps its value.
-     - ``test=ring`` clears every counter at rest. A clear in the same cycle
-       as an event is planned there. Bits 47 to 32 cannot be reached in a
-       bench run.
+     - ``test=ring`` clears every counter at rest, and clears ``REQUESTS``
+       against one request at each of 49 core cycles across the clear. Bits
+       47 to 32 cannot be reached in a bench run.
    * - S9
      - low
      - An invalidation whose sets hold nothing to clear never gets a

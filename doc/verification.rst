@@ -241,35 +241,52 @@ Runs
        back-to-back hits, fills and purges among back-to-back hits, an
        invalidation against a leaf and a pointer response at offsets from
        -100 to +16 cycles, an invalidation of another 4 KB page inside a
-       2 MB page against that page's fill at offsets 0 to 20, and one walk
-       among sustained hits.
+       2 MB page against that page's fill at offsets 0 to 20. Then a 2 MB
+       fill whose lookup indexed the set of another PASID's 4 KB page,
+       against the invalidation of that page at offsets -12 to 12, and a
+       4 KB invalidation of another page of the 2 MB page after it. Then 96
+       misses looked up with their leaves held, released into a full purge
+       under back-to-back hits, and last one walk among sustained hits.
      - Every overlapping page misses after the done and every other one
        hits; all 24 held walks install. After each freed-pointer case the
        three pages under the entry miss and walk the new tables. No old
        translation after the device invalidation, hit rate during purges,
-       no false miss, the walk completion within 44 cycles of its last
+       lookup rate during a purge with fills, no false miss, the 2 MB entry that was
+       filled during the purge hits and then misses after the invalidation
+       of its page, the walk completion within 44 cycles of its last
        response.
-     - Guarantees 1-3; R6, R7, R8, R9, C2
+     - Guarantees 1-3; R6, R7, R8, R9, C2, S2, S5
    * - ``+test=ring``
      - Reads and writes of every register and unlisted addresses, counter
-       clears, two requests in back-to-back ring cycles, a request while a
-       response waits, background packets for other nodes.
+       clears, a clear of ``REQUESTS`` against one request in each of 49
+       core cycles from 8 before to 40 after the ring edge at which the node
+       samples the clear, two requests in back-to-back ring cycles, a
+       request while a response waits, background packets for other nodes.
      - Reset values, read-only fields, status 2 for unlisted addresses,
-       counters equal to the bench's counts, the second request retried,
-       forwarding.
-     - Register ring, registers; R3
+       counters equal to the bench's counts. After each clear with one
+       request near it ``REQUESTS`` reads 0 or 1, 0 up to some offset and 1
+       from there on, and the high half keeps its snapshot. The second
+       request retried, forwarding.
+     - Register ring, registers; R3, S8
    * - ``+test=core_reset``
      - A core reset with reads, invalidations and credits open on both
        sides, requests and credit grants sent while the link is down, a ring
        access across it, old answers delivered in the first cycle the agent
        is ready. Then an acknowledgment and a read held through two core
-       resets.
+       resets. Last, an acknowledgment and a host response offered on each
+       of edges -1 to 6 of a core reset (edge 1 is the first after
+       ``core_rst_n`` falls), one edge per reset and then all eight edges
+       in one reset, each reset followed by 34 invalidations and by one walk
+       held on every walker.
      - Nothing accepted while down, retries during reset and sweep, the
        first ring access after the sweep, exactly 4 completions on 4
        credits, ``RSP_DROPPED`` and ``ACK_DROPPED``, every counter cleared by
        a write while the drop counters are above 0, no reuse of an open tag
-       or index, no early done.
-     - Core reset alone, reset generation; R1, R2, R3
+       or index, no early done. After the edge cases both drop counters
+       count every reply taken in the reset or answered after it,
+       ``host_inv_ready`` takes all 34 invalidations, and all 24 walkers
+       hold a read at once.
+     - Core reset alone, reset generation; R1, R2, R3, S1
    * - ``+test=ring_reset``
      - A ring reset under traffic with a register read under way, a host read
        and a device invalidation open, a packet two ring cycles after the
@@ -352,6 +369,15 @@ The bench uses the following, and a failure against any of them names it.
      - Lookups keep at least two slots in four while requests wait. The 4
        completions allow for the ends of the window, from the host
        invalidation's arrival to its transfer on ``dev_inv``.
+   * - Lookups under fills and purges (S5)
+     - half the cycles, less 4 lookups
+     - Lookups keep at least two slots in four while requests wait, also
+       when fills and purge steps take turns. A request credit returns as
+       the request leaves the request buffer for the lookup pipeline, so the
+       credits that the device receives count the lookups. The misses are
+       looked up before the purge arrives, so every lookup in the window is
+       a hit of the stream, and the run prints the hit rate beside the
+       lookup rate. The 4 lookups allow for the ends of the window.
    * - Ring retry after a core reset starts
      - 50 ns
      - The node learns of the core reset through a synchronizer in the ring
@@ -383,10 +409,10 @@ Results
 -------
 
 The runs below come from the sign-off bench check on the RTL of the current
-checkout (``signoff run signoff/atu.toml --only lock,design,bench,mutants``),
-with Verilator 5.046, at ``+period_ns=0.909``. Times are wall-clock seconds
-for the simulation alone, taken while a layout run shared the machine. The
-build takes about four minutes.
+checkout (``signoff run signoff/atu.toml --only bench``), with Verilator
+5.046, at ``+period_ns=0.909``. Times are wall-clock seconds for the
+simulation alone, taken while a layout run shared the machine. The whole
+check took 100 s, most of it the build.
 
 .. list-table::
    :header-rows: 1
@@ -398,67 +424,93 @@ build takes about four minutes.
      - Figures
    * - ``+test=workload``
      - pass
-     - 0.14
-     - ``hit_latency_cycles`` 5, ``hit_throughput_pct`` 100.0, 11,702 cycles
+     - 0.25
+     - ``hit_latency_cycles`` 5, ``hit_throughput_pct`` 100.0, 11,779 cycles
    * - ``+test=walks``
      - pass
-     - 0.32
-     - 1,952 requests, 940 faults, two-way lookups gave the 4 KB entry twice
-       and the 2 MB entry twice, 48,655 cycles
+     - 0.75
+     - 1,952 requests, 945 faults, two-way lookups gave the 4 KB entry twice
+       and the 2 MB entry twice, 48,402 cycles
    * - ``+test=parity`` with the four plusargs
      - pass
-     - 0.38
+     - 0.71
      - ``TC_PARITY`` 386, ``WC_PARITY`` 10, 32 damaged queue entries sent as
-       global invalidations with the right tags, 49,799 cycles
+       global invalidations with the right tags, 49,920 cycles
    * - ``+test=limits``
      - pass
-     - 0.33
+     - 0.76
      - 1,024 hits over a full cache, 168 misses accepted with reads
        stalled, 32 invalidations accepted, 31 requests open behind an
-       invalidation held 600 cycles, 43,055 cycles
+       invalidation held 600 cycles, 42,417 cycles
    * - ``+test=invalidate``
      - pass
-     - 0.57
+     - 0.92
      - full purge 1,048 cycles at 75.6% hits, eight purges 8,244 cycles at
-       75.2%, one-page purge 36 cycles, walk completion 8 cycles after its
-       response, 422 completions with an old translation before their
-       invalidation, 85,740 cycles
+       75.2%, one-page purge 36 cycles, 25 S2 offsets, full purge with 96
+       fills 1,432 cycles with lookups and hits in 68.7% of the cycles and
+       62.6% while fills were due, walk completion 8 cycles after its
+       response, 417 completions with an old translation before their
+       invalidation, 104,045 cycles
    * - ``+test=ring``
      - pass
-     - 0.14
-     -
+     - 0.51
+     - ``REQUESTS`` read 0 after 10 of the 49 clears and 1 after 39, from
+       offset 2 on, 45,718 cycles
    * - ``+test=core_reset``
-     - pass
-     - 0.13
-     - 18,303 cycles
+     - fail
+     - 0.38
+     - S1 at edge 1: ``ACK_DROPPED reads 0, expected 1 (1 taken in the
+       reset)``, at cycle 26,477
    * - ``+test=ring_reset``
      - pass
-     - 0.13
-     - 13,231 cycles
+     - 0.18
+     - 13,363 cycles
    * - ``+test=reset_min``
      - pass
-     - 2.04
+     - 1.90
      - 100 ring-reset, 90 core-reset and 30 STATUS-read steps, six split
-       resets and a staggered full reset, 210,745 cycles
+       resets and a staggered full reset, 209,865 cycles
    * - ``+test=enable``
      - pass
-     - 0.10
+     - 0.28
      -
    * - ``+test=random +seed=1``
      - pass
-     - 0.16
+     - 0.27
      -
    * - ``+test=random +seed=2``
      - pass
-     - 0.15
+     - 0.19
      -
 
-The twelve runs take 4.6 s of simulation together in that check, against
-3.4 s before the cases for C2, C3, C4, S3, S4 and the damaged queue entries
-were added. Run alone on an idle core they take 3.7 s. Every run except the
-random ones also passed with seeds 2 to 7, and the random run with seeds 1
-to 16. The sign-off coverage check over the twelve runs gives 99.6% of lines
-(889 of 893) and 99.2% of branches (395 of 398).
+The twelve runs take 6.1 s of simulation together in that check, against
+4.6 s before the S1, S2, S5 and S8 cases were added. The core reset run
+stops at its first error, so in that check it leaves out the S1 trials after
+edge 1. Run with ``+max_errors=100`` it completes them, and only the edge 1
+trial and the trial with all eight edges fail, both on ``ACK_DROPPED``. Every
+trial takes all 34 invalidations and holds a read on all 24 walkers.
+
+The S1 miss comes from the acknowledgment path of ``atu_shootdown``. With
+``core_rst_n`` falling after edge 0, ``core_reset`` rises after edge 2 and
+``dev_ack_ready`` falls after edge 3. An acknowledgment taken at edge 1 is
+in ``ack_valid_q`` during the cycle before edge 2, while ``core_reset`` is
+still low, so ``ack_match`` takes it as a normal acknowledgment. It clears
+the index and sets ``acked_q``, which the reset then clears, but it is not
+an ``ack_drop`` and never reaches ``drops_owed_q``, so ``ACK_DROPPED`` stays
+one short. Acknowledgments taken at edges 2 and 3 are dropped and counted.
+A host response taken at edge 1 passes one more register stage
+(``line_valid``, then ``pte_valid``) and reaches ``atu_walk_ctl`` while
+``core_reset`` is high, so it is counted in ``drop_backlog``. *Nanton-ATU
+integration notes*, section "Resets and bring-up", says that a reply
+transferred in the first cycles of a core reset is dropped, frees its tag
+or index and is counted, and *Nanton-ATU interface*, section "Core reset
+alone", that the agent drops and counts such a reply. The bench holds the
+agent to that for every edge after ``core_rst_n`` falls.
+
+Before these cases were added, every run except the random ones also passed
+with seeds 2 to 7, and the random run with seeds 1 to 16. The sign-off
+coverage check over the twelve runs gave 99.6% of lines (889 of 893) and
+99.2% of branches (395 of 398).
 
 The runs were also made at slower core clocks, outside the specification. With
 ``+period_ns`` of 1.7 and 2.0, ``+test=reset_min`` fails at the first full
@@ -476,10 +528,12 @@ depends on the core period where the specification does not.
 Mutants
 -------
 
-The mutant check of that sign-off run catches 26 of the 30 mutants drawn over
-all modules (86.7%, 85% needed) and 17 of the 20 drawn in control logic
-(85%, 70% needed), with one more control mutant proved equivalent. The
-damaged queue entries of the parity run catch the mutant in the tag
+The mutant check of the sign-off run before the S1, S2, S5 and S8 cases
+were added caught 26 of the 30 mutants drawn over all modules (86.7%, 85%
+needed) and 17 of the 20 drawn in control logic (85%, 70% needed), with one
+more control mutant proved equivalent. It has not been run since, because
+it needs every run to pass with no mutant on, and the core reset run fails
+on S1. The damaged queue entries of the parity run catch the mutant in the tag
 correction (``atu_shootdown``, a constant of the syndrome compare), which
 survived before. The four survivors of the full draw are listed below.
 
@@ -539,10 +593,12 @@ These parts of the specification are not checked by any run:
 * Which way a lookup uses when two ways match. The bench checks that the
   completion is one of the two translations whole, not that it is the one in
   the lower way, because the way of an entry is not visible.
-* An acknowledgment and a host response on each of the first edges after
-  ``core_rst_n`` falls (S1), the fill and purge slot sequence of S2, the hit
-  rate under fills and purges together (S5), and a counter clear in the
-  same cycle as an event (S8).
+* The core cycle in which a counter clear takes effect, which the ports do
+  not show. The S8 case finds the offset at which the count turns from 0
+  to 1 and checks that it never exceeds 1, but a design that lost an event
+  in the clear's own cycle would show the same pattern one offset later.
+* The slot sequence of S2 itself. The case sweeps the fill across the purge
+  step on its set and judges only the outcome at the ports.
 * The exact slot in which a ring response leaves: the bench checks that it
   leaves only in a free slot, not that it takes the first one.
 * Gate-level runs, which sign-off makes from these runs.

@@ -223,6 +223,15 @@ module atu_tb;
   bit          lost_marked;
   int          core_resets;
   bit          powered_up;
+  int unsigned reply_window_end;
+  realtime     last_core_edge;
+  int          reset_rsp_drops;
+  int          reset_ack_drops;
+
+  // Replies stay offered up to reply_window_end in a core reset, so that a case can place them on its first edges
+  function automatic bit replies_quiet();
+    return answers_quiet && cycle >= reply_window_end;
+  endfunction
 
   // Outputs must be idle from eight cycles into a core reset to the end of its sweep
   function automatic bit core_down_window();
@@ -272,6 +281,9 @@ module atu_tb;
   int unsigned   link_rise_cycle;
   int            credits_since_up;
   int            requests_lost;
+  int unsigned   last_request_cycle;
+  bit            log_credits;
+  int unsigned   credit_cycles [$];
 
   bit            drv_req_valid;
   bit [127:0]    drv_req_data;
@@ -416,6 +428,8 @@ module atu_tb;
     if (dev_req_credit && !core_down_window() && link_up_q) begin
       req_credits++;
       credits_since_up++;
+      if (log_credits)
+        credit_cycles.push_back(cycle);
       if (req_credits > REQUEST_CREDITS)
         fail($sformatf("agent returned %0d request credits for a %0d-entry buffer", req_credits, REQUEST_CREDITS));
     end
@@ -430,6 +444,7 @@ module atu_tb;
       drv_req_valid = 1'b1;
       drv_req_data = request_word(next_tag, request);
       open_requests[next_tag] = '{request: request, sent_cycle: cycle + 1};
+      last_request_cycle = cycle + 1;
       open_pasid_add(request.pasid, 1);
       next_tag++;
       req_credits--;
@@ -591,13 +606,13 @@ module atu_tb;
     end
 
     // Withdraw a response during a core reset
-    if (rsp_presenting && answers_quiet) begin
+    if (rsp_presenting && replies_quiet()) begin
       host_reads.push_front(rsp_current);
       rsp_presenting = 1'b0;
     end
 
     // Present a response
-    if (!rsp_presenting && !answers_quiet && !rsp_hold_all) begin
+    if (!rsp_presenting && !replies_quiet() && !rsp_hold_all) begin
       if (spurious_pending > 0) begin
         spurious_pending--;
         rsp_current = '{default: 0};
@@ -685,6 +700,7 @@ module atu_tb;
   int            invs_accepted_open;
   int            max_invs_open;
   bit            damaged_seen [QUEUE_ENTRIES];
+  int unsigned   ack_taken_cycle [int];
 
   bit            drv_inv_valid;
   bit [127:0]    drv_inv_data;
@@ -797,6 +813,8 @@ module atu_tb;
     // Acknowledgment taken
     if (ack_presenting && dev_ack_ready) begin
       ack_presenting = 1'b0;
+      if (ack_current.id >= 0)
+        ack_taken_cycle[ack_current.id] = cycle;
       if (core_in_reset)
         drops_in_reset[CNT_ACK_DROPPED]++;
       if (ack_current.orphan && !core_in_reset)
@@ -830,7 +848,7 @@ module atu_tb;
       inv_send_queue.push_front(inv_current);
       inv_presenting = 1'b0;
     end
-    if (ack_presenting && answers_quiet) begin
+    if (ack_presenting && replies_quiet()) begin
       device_invs.push_front(ack_current);
       ack_presenting = 1'b0;
     end
@@ -853,7 +871,7 @@ module atu_tb;
     end
 
     // Present an acknowledgment
-    if (!ack_presenting && !answers_quiet && !ack_hold_all) begin
+    if (!ack_presenting && !replies_quiet() && !ack_hold_all) begin
       foreach (device_invs[i])
         if (ack_eligible(device_invs[i], cycle + 1))
           picks.push_back(i);
@@ -919,6 +937,7 @@ module atu_tb;
   // answers them: its ready, credit and valid drives stay at their idle values.
   always @(posedge core_clk) begin
     cycle++;
+    last_core_edge = $realtime;
     if (!powered_up && core_in_reset && cycle >= core_fall_cycle + LINK_DOWN_CYCLES)
       powered_up = 1'b1;
     if (powered_up) begin
@@ -954,6 +973,7 @@ module atu_tb;
   bit [63:0]   ring_slot [int unsigned];
   ring_state_t ring_state [bit [7:0]];
   bit [63:0]   ring_answer [bit [7:0]];
+  int unsigned ring_answer_cycle [bit [7:0]];
   bit [7:0]    ring_seq;
   bit          rx_prev_valid;
   bit [63:0]   rx_prev_data;
@@ -1072,6 +1092,7 @@ module atu_tb;
       if (ring_state.exists(seq) && ring_state[seq] == RING_TAKEN) begin
         ring_state[seq] = RING_DONE;
         ring_answer[seq] = tx;
+        ring_answer_cycle[seq] = cycle;
       end
     end
   endfunction
@@ -1330,6 +1351,8 @@ module atu_tb;
     enable_sampled = 1'b0;
     taken_in_reset[CNT_RSP_DROPPED] = drops_in_reset[CNT_RSP_DROPPED];
     taken_in_reset[CNT_ACK_DROPPED] = drops_in_reset[CNT_ACK_DROPPED];
+    reset_rsp_drops = drops_in_reset[CNT_RSP_DROPPED];
+    reset_ack_drops = drops_in_reset[CNT_ACK_DROPPED];
     clear_counts();
     count[CNT_RSP_DROPPED] = taken_in_reset[CNT_RSP_DROPPED];
     count[CNT_ACK_DROPPED] = taken_in_reset[CNT_ACK_DROPPED];
@@ -2491,6 +2514,184 @@ module atu_tb;
     wait_traffic();
   endtask
 
+  // A 2 MB fill against the purge step of another PASID's invalidation on the fill's set
+  // The 4 KB page of PASID 1C5 and the lookup VA of the 2 MB page of PASID 1C6 index one set, so the purge of the 4 KB
+  // page steps through that set while the 2 MB fill is due. The fill overlaps nothing and installs. It must stay
+  // marked as a large entry, so that a later 4 KB invalidation of another page of the 2 MB page, which indexes another
+  // set, still removes it.
+  task automatic large_fill_in_purge(int offset, int trial);
+    bit [19:0]   small_pasid;
+    bit [19:0]   large_pasid;
+    bit [7:0]    set;
+    bit [47:0]   small_va;
+    bit [47:0]   large_va;
+    bit [48:0]   word;
+    int          small_page;
+    int          large_page;
+    int          id;
+    int          probe;
+    int unsigned release_edge;
+    int unsigned start;
+
+    // Cache the 4 KB page in the set
+    small_pasid = 20'h001C5;
+    large_pasid = 20'h001C6;
+    set = 8'h90 + 8'(trial);
+    small_va = make_va(13, 1 + trial, 1, 9'(set ^ small_pasid[7:0]));
+    small_page = map_page(small_pasid, small_va, 1, 3'b111);
+    void'(issue(small_pasid, small_va, 3'b001));
+    wait_traffic();
+
+    // Hold the 2 MB leaf of a walk whose lookup indexed the same set
+    large_va = make_va(13, 1 + trial, 2, 0);
+    large_va[19:12] = set ^ large_pasid[7:0];
+    large_page = map_page(large_pasid, large_va, 2, 3'b111);
+    word = reference.path_word(large_pasid, large_va, 2);
+    hold_word[word] = 1'b1;
+    start = cycle;
+    void'(issue(large_pasid, large_va, 3'b001));
+    while (!read_cycle.exists(word) || read_cycle[word] < start) begin
+      @(negedge core_clk);
+      if (cycle > start + 3000) begin
+        fail($sformatf("S2: 2 MB walk never read word %h", word));
+        hold_word.delete(word);
+        return;
+      end
+    end
+
+    // Release the leaf and invalidate the 4 KB page at an offset from it
+    release_edge = cycle + 40;
+    hold_word.delete(word);
+    schedule_word[word] = release_edge;
+    id = new_invalidation();
+    void'(reference.remap(small_page, reference.new_frame(1), 3'b111, id));
+    send_invalidation(id, small_pasid, small_va[47:12], 6'd0, 1'b0, 1'b1, release_edge + offset);
+    wait_done(id);
+    if (rsp_cycle[word] != release_edge || invs[id].accept_cycle != release_edge + offset)
+      progress($sformatf("S2: offset %0d ran as response at %0d, invalidation at %0d",
+                         offset, int'(rsp_cycle[word]) - int'(release_edge), int'(invs[id].accept_cycle) - int'(release_edge)));
+
+    // The 2 MB entry must be cached in the set
+    probe = issue(large_pasid, large_va, 3'b001, 1'b0, 1'b1);
+    wait_traffic();
+    if (!watch_hit[probe])
+      fail($sformatf("S2: offset %0d: the 2 MB page filled into set %0d during the purge missed with no invalidation of it",
+                     offset, set));
+
+    // Invalidate another 4 KB page of the 2 MB page, in another set
+    id = new_invalidation();
+    void'(reference.remap(large_page, reference.new_frame(2), 3'b111, id));
+    send_invalidation(id, large_pasid, large_va[47:12] ^ 36'h5, 6'd0, 1'b0, 1'b1);
+    wait_done(id);
+
+    // The old 2 MB entry must be gone
+    probe = issue(large_pasid, large_va, 3'b001, 1'b0, 1'b1);
+    wait_traffic();
+    if (watch_hit[probe])
+      fail($sformatf("S2: offset %0d: the 2 MB entry filled into set %0d during a purge step survived a 4 KB invalidation of its page",
+                     offset, set));
+  endtask
+
+  // Lookups while fills and the purge steps of a full purge share the cache
+  // The misses are looked up before the purge, with every leaf held, so every lookup in the purge is a hit of the
+  // stream. Their leaves are released when the purge arrives, and their fills then compete with the purge steps.
+  task automatic fills_under_purge();
+    bit [19:0]   pasid;
+    bit [47:0]   va;
+    bit [48:0]   leaves [$];
+    int          misses [$];
+    int          id;
+    int          reads;
+    int          walks;
+    int unsigned start;
+    int unsigned release_edge;
+    int unsigned stop;
+    int unsigned last_walk;
+
+    progress("S5: hit rate while fills and purge steps run together");
+    pasid = 20'h001C7;
+    warm_pages(stream_pages);
+
+    // Queue 96 misses in sets 128 to 255, every leaf held
+    start = cycle;
+    for (int i = 0; i < 96; i++) begin
+      va = make_va(14, 1, 1, 9'((128 + i) ^ pasid[7:0]));
+      void'(map_page(pasid, va, 1, 3'b111));
+      leaves.push_back(reference.path_word(pasid, va, 1));
+      hold_word[leaves[i]] = 1'b1;
+      misses.push_back(issue(pasid, va, 3'b001, 1'b0, 1'b1));
+    end
+    reads = 0;
+    while ((send_queue.size() > 0 || req_credits < REQUEST_CREDITS || reads < NUM_WALKERS) && cycle < start + 5000) begin
+      @(negedge core_clk);
+      reads = 0;
+      foreach (leaves[i])
+        reads += read_cycle.exists(leaves[i]) && read_cycle[leaves[i]] >= start;
+    end
+    progress($sformatf("S5: 96 misses looked up, %0d walks wait on their leaves", reads));
+    if (reads < NUM_WALKERS)
+      fail($sformatf("S5: only %0d walks wait on their leaves, so the fills would not start together", reads));
+
+    // Full purge of another PASID under back-to-back hits, with the leaves released as it arrives
+    credit_cycles.delete();
+    log_credits = 1'b1;
+    fork
+      hit_stream(stream_pages, 4000, 8);
+      begin
+        wait_cycles(300);
+        id = invalidate(20'h001C8, 36'd0, 6'd8, 1'b0, 1'b1);
+        while (!invs[id].accepted)
+          @(negedge core_clk);
+        release_edge = invs[id].accept_cycle + 4;
+        foreach (leaves[i]) begin
+          hold_word.delete(leaves[i]);
+          schedule_word[leaves[i]] = release_edge;
+        end
+        wait_done(id);
+      end
+    join
+    wait_traffic();
+
+    log_credits = 1'b0;
+
+    // Count lookups, hits and walk completions in the purge
+    start = invs[id].accept_cycle;
+    stop = invs[id].sent_cycle;
+    walks = 0;
+    last_walk = 0;
+    foreach (misses[i])
+      if (watch_cycle.exists(misses[i])) begin
+        walks += watch_cycle[misses[i]] > start && watch_cycle[misses[i]] <= stop;
+        if (watch_cycle[misses[i]] > last_walk)
+          last_walk = watch_cycle[misses[i]];
+      end
+    if (walks < 96 || stream_last[8] < stop)
+      fail($sformatf("S5: %0d of 96 walk completions and the hit stream to cycle %0d inside the purge to cycle %0d, so the case was not exercised",
+                     walks, stream_last[8], stop));
+    s5_judge("purge", start, stop);
+    s5_judge("part with fills due", release_edge, last_walk);
+    wait_idle();
+  endtask
+
+  // Judge one window of S5
+  // Each request credit returns as a request leaves the request buffer for the lookup pipeline, so the credits count
+  // the lookups. Every lookup in the window is a hit of the stream, because the misses were looked up before it.
+  function automatic void s5_judge(string name, int unsigned start, int unsigned stop);
+    int lookups;
+    int hits;
+    int window;
+    window = stop - start;
+    lookups = 0;
+    foreach (credit_cycles[i])
+      lookups += credit_cycles[i] > start && credit_cycles[i] <= stop;
+    hits = stream_hits_between(8, start, stop);
+    progress($sformatf("S5: %s, %0d cycles: %0d lookups (%0.1f%%), %0d hits (%0.1f%%)",
+                       name, window, lookups, 100.0 * lookups / window, hits, 100.0 * hits / window));
+    if (2 * lookups + 8 < window)
+      fail($sformatf("S5: %s: %0d lookups in %0d cycles of fills and purge steps, fewer than two slots in four",
+                     name, lookups, window));
+  endfunction
+
   // A table pointer freed under a walk in another 1 GB region
   // The walk of the second page waits for its level-4 entry while the host replaces the tables under that entry and
   // invalidates only the first page, 4 KB with leaf_only 0. The walk goes on with the old pointer, so it must install
@@ -2741,6 +2942,14 @@ module atu_tb;
     for (int k = 0; k <= 20; k++)
       large_fill_race(k, k);
     wait_idle();
+    progress("S2: 2 MB fill against a purge step on its set");
+    for (int k = -12; k <= 12; k++)
+      large_fill_in_purge(k, k + 12);
+    wait_idle();
+    progress($sformatf("S2: 25 offsets run, %0d error(s) so far", errors));
+
+    // S5: hit rate while fills and purge steps run together
+    fills_under_purge();
 
     // R9: a walk completion among sustained hits
     progress("R9: walk completion among back-to-back hits");
@@ -2906,6 +3115,8 @@ module atu_tb;
     traffic(other_pages, 50);
     wait_idle();
     check_counters();
+    counter_clear_race();
+    check_counters();
 
     // Back-to-back requests to this node
     progress("ring: back-to-back requests to this node (R3)");
@@ -2969,6 +3180,94 @@ module atu_tb;
     wait_idle();
     progress($sformatf("ring: %0d packets forwarded, %0d retries", ring_forwarded, ring_retries));
     check_counters();
+  endtask
+
+  // S8: a clear of REQUESTS against one request in each core cycle near it
+  // The cycle in which a write reaches the counter is not visible at the ports, so the request moves one core cycle
+  // per trial across the ring edge at which the node samples the clear. A request before the clear is cleared with the
+  // count, and one in the clear's cycle or later is counted after it, so the counter reads 0 up to some offset and 1
+  // from there on. The snapshot of the high half must keep the value of the last read of the low half.
+  task automatic counter_clear_race();
+    bit [7:0]    seq;
+    bit [31:0]   low;
+    bit [31:0]   high;
+    int unsigned slot;
+    int unsigned sample_cycle;
+    int unsigned target;
+    int unsigned response_cycle;
+    realtime     sample_time;
+    int          first_one;
+    int          zeros;
+    int          ones;
+
+    progress("S8: counter clear against a request in each nearby core cycle");
+    first_one = 0;
+    zeros = 0;
+    ones = 0;
+    for (int offset = -8; offset <= 40; offset++) begin
+
+      // Count a few requests first, so that a lost clear shows
+      for (int i = 0; i < 3; i++)
+        void'(issue_page(other_pages[i]));
+      wait_traffic();
+      reg_read(8'(REG_COUNTER + 2 * CNT_REQUESTS), low);
+      if (low != count[CNT_REQUESTS])
+        fail($sformatf("S8: REQUESTS reads %0d before the clear, expected %0d", low, count[CNT_REQUESTS]));
+      repeat (RING_SETTLE + 2)
+        @(posedge ring_clk);
+
+      // Send the clear in a known ring slot, and the request at the offset from the edge that samples it
+      @(negedge ring_clk);
+      slot = ring_cycle + 3;
+      seq = ring_seq;
+      ring_seq++;
+      ring_state[seq] = RING_PENDING;
+      ring_slot[slot] = ring_packet(6'd0, 2'b01, 2'b00, 8'(REG_COUNTER + 2 * CNT_REQUESTS), seq, random32());
+      sample_time = $realtime + RING_PERIOD / 2.0 + 2.0 * RING_PERIOD;
+      sample_cycle = cycle + int'($floor((sample_time - last_core_edge) / period_ns));
+      target = sample_cycle + offset;
+      while (cycle + 2 < target)
+        @(negedge core_clk);
+      void'(issue_page(other_pages[3]));
+      while (ring_state[seq] == RING_PENDING || ring_state[seq] == RING_TAKEN)
+        @(negedge core_clk);
+      if (ring_state[seq] != RING_DONE || ring_answer[seq][55:54] != 2'b00) begin
+        fail($sformatf("S8: offset %0d: the clear was not taken (state %0d)", offset, ring_state[seq]));
+        return;
+      end
+      response_cycle = ring_answer_cycle[seq];
+      wait_traffic();
+      if (last_request_cycle != target)
+        fail($sformatf("S8: offset %0d: the request was sampled at cycle %0d, not %0d", offset, last_request_cycle, target));
+
+      // Read the high half first, then the count
+      reg_read(8'(REG_COUNTER + 2 * CNT_REQUESTS + 1), high);
+      if (high != 0)
+        fail($sformatf("S8: offset %0d: the high half reads %h after the clear, but the last read of the low half saw bits 47 to 32 at 0",
+                       offset, high));
+      reg_read(8'(REG_COUNTER + 2 * CNT_REQUESTS), low);
+      if (trace)
+        $display("[%0d] S8 offset %0d: request at %0d, clear sampled at %0d, response at %0d, REQUESTS %0d",
+                 cycle, offset, target, sample_cycle, response_cycle, low);
+
+      // Judge the count
+      if (low > 1)
+        fail($sformatf("S8: offset %0d: REQUESTS reads %0d after a clear with one request near it, so the clear was lost",
+                       offset, low));
+      else if (low == 0 && ones > 0)
+        fail($sformatf("S8: offset %0d: REQUESTS reads 0, but a request %0d cycles earlier was counted after its clear",
+                       offset, offset - first_one));
+      else if (low == 0 && target > response_cycle)
+        fail($sformatf("S8: offset %0d: a request after the clear's response was not counted", offset));
+      if (low == 1 && ones == 0)
+        first_one = offset;
+      ones += (low == 1);
+      zeros += (low == 0);
+      count[CNT_REQUESTS] = low;
+    end
+    progress($sformatf("S8: REQUESTS read 0 after %0d clears and 1 after %0d, from offset %0d on", zeros, ones, first_one));
+    if (zeros == 0 || ones == 0)
+      fail($sformatf("S8: the requests never crossed the clear (%0d zeros, %0d ones)", zeros, ones));
   endtask
 
   // Core reset alone in mid-traffic
@@ -3122,6 +3421,175 @@ module atu_tb;
       fail($sformatf("expected one old acknowledgment and one old response dropped, bench counted %0d and %0d",
                      count[CNT_ACK_DROPPED], count[CNT_RSP_DROPPED]));
     check_counters();
+
+    // S1: replies on each edge around the start of a core reset, one edge at a time and then all together
+    for (int edge_offset = -1; edge_offset <= 6; edge_offset++)
+      reset_reply_edges(edge_offset, edge_offset);
+    reset_reply_edges(-1, 6);
+  endtask
+
+  int s1_trials;
+
+  // One S1 trial
+  // Edges are counted from the last core edge before core_rst_n falls, so edge 1 is the first edge of the reset. One
+  // acknowledgment and one host response are offered on each edge from first to last. A reply that the agent takes in
+  // the reset must be dropped and counted after it, one that it takes before must be matched as usual, and one that it
+  // does not take is answered after the sweep and dropped then. Afterwards every queue index and every walker must
+  // come back into use.
+  task automatic reset_reply_edges(int first, int last);
+    bit [19:0]   walk_pasid;
+    bit [19:0]   inv_pasid;
+    bit [47:0]   va;
+    bit [48:0]   leaves [$];
+    int          inv_ids [$];
+    int          replies;
+    int          reads;
+    int unsigned fall;
+    int unsigned start;
+    longint      value;
+    string       placed;
+
+    walk_pasid = 20'h001C1;
+    inv_pasid = 20'h001C2;
+    replies = last - first + 1;
+    progress($sformatf("S1: an acknowledgment and a host response on each of edges %0d to %0d of a core reset", first, last));
+
+    // Hold one invalidation at the device for each acknowledgment
+    // They go first, because an invalidation reaches the device only after every older request has completed.
+    for (int i = 0; i < replies; i++) begin
+      inv_ids.push_back(invalidate(inv_pasid, 36'(64 * s1_trials + i), 6'd0, 1'b0, 1'b1));
+      hold_ack[inv_ids[i]] = 1'b1;
+    end
+    foreach (inv_ids[i])
+      index_wait(inv_ids[i]);
+
+    // Hold one walk on its leaf for each response
+    start = cycle;
+    for (int i = 0; i < replies; i++) begin
+      va = make_va(9'h0C1, 9'(9'h010 + s1_trials), 9'(9'h020 + i), 9'(9'h030 + i));
+      void'(map_page(walk_pasid, va, 1, 3'b111));
+      leaves.push_back(reference.path_word(walk_pasid, va, 1));
+      hold_word[leaves[i]] = 1'b1;
+      void'(issue(walk_pasid, va, 3'b001));
+    end
+    reads = 0;
+    while (reads < replies && cycle < start + 3000) begin
+      @(negedge core_clk);
+      reads = 0;
+      foreach (leaves[i])
+        reads += read_cycle.exists(leaves[i]) && read_cycle[leaves[i]] >= start;
+    end
+    if (reads < replies)
+      fail($sformatf("S1: only %0d of %0d walks reached their leaf before the reset", reads, replies));
+    s1_trials++;
+
+    // Fall after a known edge and offer reply i on edge first + i
+    fall = cycle + 8;
+    foreach (leaves[i]) begin
+      hold_word.delete(leaves[i]);
+      schedule_word[leaves[i]] = fall + first + i;
+    end
+    foreach (device_invs[k])
+      foreach (inv_ids[i])
+        if (device_invs[k].id == inv_ids[i])
+          device_invs[k].release_cycle = fall + first + i;
+    foreach (inv_ids[i])
+      hold_ack.delete(inv_ids[i]);
+    reply_window_end = fall + last;
+    while (cycle < fall)
+      @(negedge core_clk);
+    core_reset(120.0);
+    reply_window_end = 0;
+    send_queue.delete();
+    wait_cycles(10);
+    bring_up();
+    wait_idle();
+
+    // Report the edges at which each response and acknowledgment crossed the port
+    placed = "";
+    foreach (leaves[i])
+      placed = {placed, $sformatf(" %0d/%0d", rsp_cycle.exists(leaves[i]) ? int'(rsp_cycle[leaves[i]]) - int'(fall) : -1,
+                                  ack_taken_cycle.exists(inv_ids[i]) ? int'(ack_taken_cycle[inv_ids[i]]) - int'(fall) : -1)};
+    progress($sformatf("S1: response/acknowledgment taken at edges%s, so %0d responses and %0d acknowledgments in the reset",
+                       placed, reset_rsp_drops, reset_ack_drops));
+
+    // Every reply taken in the reset or answered after it is dropped and counted
+    read_counter(CNT_RSP_DROPPED, value);
+    if (value != count[CNT_RSP_DROPPED])
+      fail($sformatf("S1: edges %0d to %0d: RSP_DROPPED reads %0d, expected %0d (%0d taken in the reset)",
+                     first, last, value, count[CNT_RSP_DROPPED], reset_rsp_drops));
+    read_counter(CNT_ACK_DROPPED, value);
+    if (value != count[CNT_ACK_DROPPED])
+      fail($sformatf("S1: edges %0d to %0d: ACK_DROPPED reads %0d, expected %0d (%0d taken in the reset)",
+                     first, last, value, count[CNT_ACK_DROPPED], reset_ack_drops));
+
+    reuse_every_index(first, last);
+    reuse_every_walker(first, last);
+    check_counters();
+  endtask
+
+  // Take the allocation pointer round every queue index
+  // A lost acknowledgment leaves its index outstanding, and host_inv_ready then stays low when the pointer reaches it.
+  task automatic reuse_every_index(int first, int last);
+    int          ids [$];
+    int          accepted;
+    int          last_accepted;
+    int          stalled;
+    int          done;
+    int unsigned start;
+
+    start = cycle;
+    for (int i = 0; i < QUEUE_ENTRIES + 2; i++)
+      ids.push_back(invalidate(20'h001C3, 36'(i), 6'd0, 1'b0, 1'b1));
+    last_accepted = 0;
+    stalled = 0;
+    done = 0;
+    while (done < ids.size()) begin
+      @(negedge core_clk);
+      accepted = 0;
+      done = 0;
+      foreach (ids[i]) begin
+        accepted += invs[ids[i]].accepted;
+        done += invs[ids[i]].done;
+      end
+      stalled = (accepted == last_accepted && accepted < ids.size()) ? stalled + 1 : 0;
+      last_accepted = accepted;
+      if (stalled > 2000 || cycle > start + 40000) begin
+        fail($sformatf("S1: edges %0d to %0d: host_inv_ready stayed low after the reset, %0d of %0d invalidations accepted and %0d done",
+                       first, last, accepted, ids.size(), done));
+        return;
+      end
+    end
+  endtask
+
+  // Hold one walk per walker on its leaf
+  // A lost response leaves its walker outstanding, and that walker then never takes a walk again.
+  task automatic reuse_every_walker(int first, int last);
+    bit [47:0]   va;
+    bit [48:0]   leaves [$];
+    int          reads;
+    int unsigned start;
+
+    start = cycle;
+    for (int i = 0; i < NUM_WALKERS; i++) begin
+      va = make_va(9'h0C4, 9'(9'h010 + s1_trials), 9'(9'h020 + i), 9'(9'h030 + i));
+      void'(map_page(20'h001C4, va, 1, 3'b111));
+      leaves.push_back(reference.path_word(20'h001C4, va, 1));
+      hold_word[leaves[i]] = 1'b1;
+      void'(issue(20'h001C4, va, 3'b001));
+    end
+    reads = 0;
+    while (reads < NUM_WALKERS && cycle < start + 3000) begin
+      @(negedge core_clk);
+      reads = 0;
+      foreach (leaves[i])
+        reads += read_cycle.exists(leaves[i]) && read_cycle[leaves[i]] >= start;
+    end
+    if (reads < NUM_WALKERS)
+      fail($sformatf("S1: edges %0d to %0d: only %0d of %0d walkers took a walk after the reset", first, last, reads, NUM_WALKERS));
+    foreach (leaves[i])
+      hold_word.delete(leaves[i]);
+    wait_idle();
   endtask
 
   // Wait until an invalidation is at the device
