@@ -11,8 +11,10 @@ home agent. The outline is fixed, as *Nanton-ATU design
 specification*, section "RTL freeze", gives it. The ports and their protocols
 are specified in *Nanton-ATU interface*.
 
-These notes are a first version. Figures that rest on typical-only SRAM
-views, or on the bump assumption below, are estimates.
+The hand-off views committed today were written from the layout of run r07,
+whose detailed routing is unfinished, and they are rewritten from the routed
+base by ``make views`` and ``make views-copy``. Figures that rest on
+typical-only SRAM views, or on the bump assumption below, are estimates.
 
 Pins
 ----
@@ -41,34 +43,116 @@ north edge, above the response capture registers in the north-east corner of
 the block. You should bring the response bus to the block from the
 north-east, and the device channels from the west.
 
+Every signal pin is a 24 x 192 nm shape at the edge of the outline, on M4 on
+the west edge and on M5 on the north and south edges. The supply pins are
+described under "Power" below.
+
 Revision B
 ~~~~~~~~~~
 
 Revision B moves ``host_rsp_data`` and ``host_rsp_tag`` (521 pins) to the
-upper half of the east edge, between 103.7 um and the north-east corner.
-``host_rsp_valid``, ``host_rsp_ready`` and ``host_rsp_err`` stay on the north
-edge, and all other pins keep their places. The data and tag are
-captured every cycle without an enable and meet the registered valid one
-cycle later, so they must still arrive in the same cycle as
-``host_rsp_valid``. The input budget of the moved bus rises from 42% to 52% of
-the period and the output budget of ``dev_cpl_*`` from 40% to 48%, as
-*Nanton-ATU design specification*, section "Port budgets", derives. The RTL,
-clock tree, SRAM placement and power grid are the same as in the base
-revision, and revision B is built from the base routed database by an ECO
-script.
+upper half of the east edge. ``host_rsp_valid``, ``host_rsp_ready`` and
+``host_rsp_err`` stay on the north edge, and all other pins keep their
+places, so the north edge keeps 217 pins. The moved pins lie on M4 tracks,
+at the size of the west pins, spread evenly from 103.644 um to 202.092 um
+above the south edge of the die, about one pin every 0.19 um. The order is
+as follows.
+
+=====  ===============  ===================================================  =====
+Edge   Order            Pins                                                 Count
+=====  ===============  ===================================================  =====
+East   north to south   ``host_rsp_tag[0]`` to ``host_rsp_tag[8]``, one        521
+                        empty slot, then ``host_rsp_data[0]`` to
+                        ``host_rsp_data[511]``
+=====  ===============  ===================================================  =====
+
+The northernmost pin feeds the westernmost capture register, because the
+capture registers under the north edge run in the same order from west to
+east. Every moved pin is therefore about as far from its register as any
+other. The data and tag are captured every cycle without an enable and meet
+the registered valid one cycle later, so they must still arrive in the same
+cycle as ``host_rsp_valid``. The input budget of the moved bus rises from
+42% to 52% of the period and the output budget of ``dev_cpl_*`` from 40% to
+48%, as *Nanton-ATU design specification*, section "Port budgets", derives.
+The RTL, clock tree, SRAM placement and power grid are the same as in the
+base revision. Revision B is built from the base routed database by the ECO
+script in ``eco/``, which also writes this pin order.
 
 Metal and the M7 reservation
 ----------------------------
 
 Signals of the block route on M1 to M7. On M7, which runs vertically at a
-64 nm pitch, the block keeps 32 tracks out of each 96 free for the chip mesh.
-These reserved stripes are 2.048 um wide, run the full height of the block and
-repeat every 6.144 um, 27 of them over its width. The first stripe starts
-at the first M7 track from the west edge, so you must place the block at an x
-offset from the mesh origin that is a multiple of 6.144 um. The block has no
-wire or via in the reserved stripes, and its M6 to M8 power vias lie between
-them. The LEF abstract shows the rest of M7 as obstruction. M8 and M9 carry
-the power straps of the block, which the chip grid reaches through the bumps.
+64 nm pitch with its first track 16 nm from the west edge, the block keeps 32
+tracks out of each 96 free for the chip mesh. The 27 reserved stripes run the
+full height of the block and repeat every 6.144 um. Stripe *k* spans x =
+2.048 + 6.144\ *k* to 4.064 + 6.144\ *k* um from the west edge of the block
+(the last one ends at 163.808 um), which holds the 32 tracks from the 33rd of
+each period. You must therefore place the block so that its west edge lies
+2.048 um, plus a multiple of 6.144 um, west of the start of a mesh stripe. The
+block has no wire or via in the reserved stripes, and its M6 to M8 power vias
+lie between them.
+
+The LEF abstract closes every layer from M1 to M6 over the whole outline. On
+M7 it is open only in the 27 stripes and closed in the 28 lanes between and
+beside them. M8 and M9 carry the power straps of the block, which are supply
+pins in the abstract, and both layers are closed everywhere else over the
+block, so your signals must not cross the block above M7.
+
+Port budgets
+------------
+
+The budgets of *Nanton-ATU design specification*, section "Port budgets",
+give each interface its share of the core period outside the block. They
+count from the mean arrival of the clock at the block's own registers, so the
+registers of the top that face the block must be clocked at that mean
+arrival. The minimum delay is 0 on every port, also from that arrival.
+
+=================================================  ==========  ====================
+Ports                                              Clock       Outside the block
+=================================================  ==========  ====================
+``dev_*``, inputs and outputs                      core_clk    40% (363.6 ps)
+``host_*``, inputs and outputs                     core_clk    42% (381.8 ps)
+``ring_rx_*``, ``ring_tx_*``                       ring_clk    4 ns
+``scan_in``, ``scan_out`` in ``shift`` mode        core_clk,   4 ns
+                                                   ring_clk
+                                                   for chain
+                                                   15
+``core_rst_n``, ``ring_rst_n``                     none        asynchronous
+``scan_en``, ``test_mode`` in ``func`` mode        none        held at 0
+=================================================  ==========  ====================
+
+The Liberty models give the same boundary as arcs against the block's clock
+pins, with the block's clock tree inside them. An input's hold requirement
+there is therefore close to the tree's latency, up to 300 ps at SS on the
+``core_clk`` inputs, which a top register clocked at the block's mean arrival
+meets with its own clock-to-output delay. For the same reason the slacks that
+the acceptance below reports against the clock pins are not the block's
+budget slacks.
+
+Clocks
+------
+
+``core_clk`` runs at 1.1 GHz (909 ps) in ``func`` mode and ``ring_clk`` at
+100 MHz, and the two are asynchronous. In ``shift`` mode both run at 100 MHz.
+Every clock has 27 ps of setup and 8 ps of hold uncertainty, and the block is
+signed off with 5% on-chip variation on cells and nets and 10% on the SRAMs.
+Each clock has its own tree inside the block, from its pin on the south edge.
+The Liberty models state the latency from the pin to the block's clock sinks,
+SRAMs included.
+
+=========  ================  ================  ================
+Corner     ``core_clk``      ``ring_clk``      Register mean,
+           latency           latency           ``core_clk``
+=========  ================  ================  ================
+SS         210 to 428 ps     84 to 103 ps      269.4 ps
+TT         159 to 324 ps     63 to 74 ps       197.5 ps
+FF         130 to 272 ps     51 to 58 ps       156.8 ps
+=========  ================  ================  ================
+
+The latency ranges come from the models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, and the register means from the clock report of
+run r07. Paths between the two clocks end in synchronizers inside the block,
+so the top has no path between them through the block.
 
 Power
 -----
@@ -93,8 +177,20 @@ Model                     every M9 strap point of the rail under the footprint
 ========================  =====================================================
 
 The SRAMs draw about 50 mW with their clock gates, and the logic is added by
-the workload run, so each bump carries about 6 mA of SRAM current. The power
-and IR figures of the block will be reported with the first sign-off run.
+the workload run, so each bump carries about 6 mA of SRAM current. The first
+sign-off run (r07) measured 66.5 mW at TT on the workload, 41.9 mW of it in
+the macros, and a static drop of 2.14% on ``VDD`` and 1.18% on ``VSS``, both
+in the north-east corner over the response capture. These are estimates,
+since the macros' power is that of their Liberty.
+
+The drops of the levels add, so the 3% is the block's share of the chip's
+budget for each rail, measured from the bumps. The drop from the chip's
+supply to the bumps over the block is the top's share, and you must keep it
+within what the chip's budget leaves after the block's 3%.
+
+The abstract gives ``VDD`` and ``VSS`` as pins on every strap of M8 (25 and
+26 horizontal straps) and of M9 (20 and 21 vertical straps, 1.6 um wide). The
+bumps land on the M9 straps. The block has no supply pin on its edges.
 
 Resets and bring-up
 -------------------
@@ -169,22 +265,107 @@ together for 100 ns.
 Hand-off views
 --------------
 
-The Makefile builds the views below for each revision from the checkout, and
-revision B adds its ECO script. The Liberty models rest on typical-only SRAM
-views, so their SRAM arcs are estimates.
+``make views`` builds the views of the base revision from its final
+database, in ``build/flow/views/base``, and ``make views VIEWS_REVISION=revb``
+builds those of revision B from its ECO database in the same way, in
+``build/flow/views/revb``. Each Liberty model is written in a session that
+reads only its own corner. The models are written without the SDC's driving
+cell and input load, which the top supplies again, and ``make views-copy``
+copies the abstract and the models to ``views/base`` for committing. Sign-off
+holds the committed copies to the built ones.
 
-================================  ================================  ===============
-View                              Base                              Revision B
-================================  ================================  ===============
-GDS                               not built yet                     not built yet
-LEF abstract                      not built yet                     not built yet
-Liberty timing model, SS          not built yet                     not built yet
-Liberty timing model, FF          not built yet                     not built yet
-Verilog netlist                   not built yet                     not built yet
-SPEF                              not built yet                     not built yet
-SDC, ``func`` mode                source in ``constraints/``,       not built yet
-                                  hand-off copy not built yet
-SDC, ``shift`` mode               source in ``constraints/``,       not built yet
-                                  hand-off copy not built yet
-ECO script                        none                              not built yet
-================================  ================================  ===============
+================================  =====================  =================
+View                              Base                   Revision B
+================================  =====================  =================
+GDS                               ``atu.gds``            not built yet
+LEF abstract                      ``atu.lef``            not built yet
+Liberty timing models             ``atu_SS.lib``,        not built yet
+                                  ``atu_TT.lib``,
+                                  ``atu_FF.lib``
+Verilog netlist                   ``atu.v``, and         not built yet
+                                  ``atu_pg.v`` with
+                                  supplies for LVS
+SPEF, one for each corner         ``atu_SS.spef``,       not built yet
+                                  ``atu_TT.spef``,
+                                  ``atu_FF.spef``
+SDC, ``func`` and ``shift``       ``atu_func.sdc``,      not built yet
+                                  ``atu_shift.sdc``,
+                                  with ``atu.sdc``
+ECO script                        none                   not built yet
+================================  =====================  =================
+
+The kit's extraction rules hold one process corner, so the three SPEF files
+are equal and only the cells' corner differs. The mode SDCs source
+``atu.sdc`` from their own folder and the sign-off tool's ``sdc.tcl`` by its
+installed path.
+
+Each model holds one cell, ``atu``, with setup and hold arcs from every
+timed input to its clock pin, a clock-to-output arc for every registered
+output, and the latency arcs of both clocks. The models are written in
+``func`` mode, with ``scan_en`` and ``test_mode`` at 0, so those two pins and
+the resets carry no arc that you can use in ``shift`` mode. ``VDD`` and
+``VSS`` appear as plain pins without arcs, and you leave them unconnected in
+the netlist that you time.
+
+The models carry no on-chip variation, because the tool that writes them
+sets the SDC's derates aside. Your own cell derate does apply to their
+clock-to-output arcs, and then matches flat timing. Their setup and hold arcs
+do not take it, so they lack the block's 5% on the clock tree and the input
+paths. Each model also has one clock-to-output delay, its latest, so hold on
+a path that starts at an output of the block reads better at the top than
+flat. With the block's derates applied on both sides, the acceptance below
+found the top more optimistic than flat timing by up to the margins in this
+table. Keep them at the top, or time the boundary flat.
+
+=====================  ========  ========  ========
+Top more optimistic    SS        TT        FF
+=====================  ========  ========  ========
+Input setup            48.2 ps   32.1 ps   23.8 ps
+Input hold             43.6 ps   27.2 ps   21.4 ps
+Output hold            39.9 ps   29.6 ps   23.2 ps
+Clock-to-output        0.9 ps    none      none
+=====================  ========  ========  ========
+
+Acceptance at a small top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-accept`` tries the committed views as you would.
+``scripts/accept_views.tcl`` reads the kit's technology and cell LEFs and the
+block's abstract, links a top that instantiates ``atu`` once with every port
+brought out, and places the block at (12.288, 12.288) um. It then checks the
+side of every pin against the revision, the supply pins on M8 and M9, and the
+27 open M7 stripes at the 6.144 um pitch. At each corner it times the top
+with the Liberty model, and the block flat with its netlist and SPEF, from
+the same SDC. That SDC keeps the block's clocks, uncertainty, driver, loads,
+exceptions and budgets, but counts the budgets from the clock pins, which
+both sides know, and it leaves out on-chip variation, which the models lack.
+For every port the worst setup and hold slack at the top is compared with
+the flat one.
+
+The tolerance is 5 ps on the setup slack of outputs, which is the
+clock-to-output delay. Those arcs are tables over the load, so only the edge
+at the clock pin differs, by 2.2 ps at most. On inputs the tolerance is
+20 ps for setup and hold. Their arcs are single values taken at an ideal edge
+on the pin, while the flat block sees the slow edge of the BUFx2 driver on
+the pin's wire, which slows its first gate. The response pins carry up to
+24 fF, and their edge of 150 ps costs up to 18.3 ps at SS. A driver left in
+the model, which adds about 20 ps to every clock-to-output arc, exceeds the
+output tolerance.
+
+=========================  ===================  ===================  ===================
+Figure                     SS                   TT                   FF
+=========================  ===================  ===================  ===================
+Ports compared             1,295                1,295                1,295
+Input setup, top - flat    -5.3 to +18.3 ps     -2.5 to +7.7 ps      -3.0 to +4.5 ps
+Input hold, top - flat     -9.8 to +8.3 ps      -5.1 to +4.5 ps      -3.1 to +3.9 ps
+Clock-to-output,           -2.2 to +0.8 ps      -1.8 to -0.2 ps      -1.8 to -1.1 ps
+setup slack top - flat
+Output hold, top - flat    +9.2 to +42.0 ps     +7.2 to +31.2 ps     +5.9 to +24.4 ps
+(not judged)
+Verdict                    pass                 pass                 pass
+=========================  ===================  ===================  ===================
+
+``make views-accept-bad`` runs the same acceptance at SS on a copy of the
+abstract with ``dev_link_up`` moved to the east edge and a copy of the models
+with the setup arc of ``dev_req_valid`` raised by 100 ps. It must fail on
+exactly those two, in the pin sides and in the boundary timing at SS.

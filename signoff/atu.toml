@@ -156,3 +156,19 @@ reason = "read data and status held by the core side until the request level fal
 [[rebuilt]]
 committed = "signoff/atu_power.toml"
 built = "build/flow/atu_power.toml"
+
+[[rebuilt]]
+committed = "views/base/atu.lef"
+built = "build/flow/views/base/atu.lef"
+
+[[rebuilt]]
+committed = "views/base/atu_SS.lib"
+built = "build/flow/views/base/atu_SS.lib"
+
+[[rebuilt]]
+committed = "views/base/atu_TT.lib"
+built = "build/flow/views/base/atu_TT.lib"
+
+[[rebuilt]]
+committed = "views/base/atu_FF.lib"
+built = "build/flow/views/base/atu_FF.lib"
