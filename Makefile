@@ -26,6 +26,7 @@ model:
 -include flow/flow.mk
 -include flow/back.mk
 -include flow/eco.mk
+-include flow/revb.mk
 -include flow/views.mk
 -include scripts/checks.mk
 
