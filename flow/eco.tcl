@@ -113,10 +113,11 @@ foreach net [$block getNets] {
 # Repair
 # Slew and capacitance first, then setup at the slow corner, then hold at the fast one with the HB delay cells freed as at global route.
 # Setup keeps 10 ps in hand for the changed nets, which carry placement estimates until they are routed.
-# Buffer removal stays off, because the router would have to merge two detailed routes that it does not hold.
+# Setup is repaired by sizing and swaps alone. Buffering and cloning would build trees from global routes that a routed database
+# does not hold (RSZ-0074), and buffer removal would merge two detailed routes.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*]
