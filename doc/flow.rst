@@ -59,7 +59,9 @@ Stage               Work
 ``scan_swap``       Every ``DFFHQN`` flop is rebuilt as the ``SDFH`` of the same drive.
 ``global_place``    Response capture registers placed under their pins, then timing-
                     and routability-driven placement at a density of 0.6.
-``scan_stitch``     Sixteen chains by location.
+``scan_stitch``     Sixteen chains by location, 15 strips by x and one ring chain. Inside
+                    each 15 um window of a strip's loop, the flops of one clock gate
+                    follow each other, so few hops cross between gated branches.
 ``detail_place``    Port buffers (the response ones beside their registers), one tie
                     cell per tied pin, electrical repair, legalization.
 ``timing_place``    Setup and hold report with ideal clocks.

@@ -6,20 +6,22 @@ corner in ``func`` mode, WNS and TNS for setup, and Hold the worst hold slack,
 at SS with ideal clocks until the clock tree exists and at FF after it. Area is the standard-cell area
 without macros. A dash marks a figure that the stage reached does not give.
 
-=====  =========  =================  ========  ========  =======  ========  =====  ===========
-Run    Commit     Stage reached      WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Area (um2)
-=====  =========  =================  ========  ========  =======  ========  =====  ===========
-r01    1d51019    synthesis          \-        \-        \-       \-        \-     6,049
-r02    858a37d    detailed place     -4.1      -37.9     +27.4    \-        \-     7,002
-r03    858a37d    global route       -0.6      -1.0      met      0         \-     \-
-r04    0b311a5    detailed place     -40.3     -2,069    +26.0    \-        \-     7,021
-r05    e62eb81    global route       -21.8     -22.3     met      0         \-     \-
-r06    0a926eb    detailed route     \-        \-        \-       0         6,404  \-
-r07    03e277d    sign-off, pass 1   -59.4     -669      -7.9     0         9,444  9,003
-r08    ffa7d23    global route       -17.2     \-        -52.8    0         \-     \-
-r09    0721282    global route       -35.1     -78.6     -7.6     0         \-     \-
-r10    244b0f7    detailed place     \-        \-        \-       \-        \-     \-
-=====  =========  =================  ========  ========  =======  ========  =====  ===========
+=====  =========  =================  ========  ========  =======  ========  ======  ===========
+Run    Commit     Stage reached      WNS (ps)  TNS (ps)  Hold     Overflow  DRC     Area (um2)
+=====  =========  =================  ========  ========  =======  ========  ======  ===========
+r01    1d51019    synthesis          \-        \-        \-       \-        \-      6,049
+r02    858a37d    detailed place     -4.1      -37.9     +27.4    \-        \-      7,002
+r03    858a37d    global route       -0.6      -1.0      met      0         \-      \-
+r04    0b311a5    detailed place     -40.3     -2,069    +26.0    \-        \-      7,021
+r05    e62eb81    global route       -21.8     -22.3     met      0         \-      \-
+r06    0a926eb    detailed route     \-        \-        \-       0         6,404   \-
+r07    03e277d    sign-off, pass 1   -59.4     -669      -7.9     0         9,444   9,003
+r08    ffa7d23    global route       -17.2     \-        -52.8    0         \-      \-
+r09    0721282    global route       -35.1     -78.6     -7.6     0         \-      \-
+r10    244b0f7    detailed place     \-        \-        \-       \-        \-      \-
+r11    ce217f4    detailed route, 0  0.0       0.0       met      0         16,977  \-
+r12    ddd13fe    sign-off           -15.6     -41.9     -3.4     0         0       8,798
+=====  =========  =================  ========  ========  =======  ========  ======  ===========
 
 Records
 -------
@@ -36,3 +38,6 @@ Records
    r08_trial_fence_strip
    r09_trial_input_hold_at_route
    r10_trial_fence_legalize
+   r11_capture_band
+   r12_clean_route
+   r12_signoff

@@ -8,75 +8,89 @@ ordered against the completions and forwarded to the device before the host is
 told they are done. The block is one flat level, `atu`, on the ASAP7 kit at
 1.1 GHz, with about 53,000 standard cells and ten SRAM macros.
 
-<img src="runs/final_r07.png" width="300" alt="Layout of atu, run r07">
+<img src="runs/final_r12.png" width="300" alt="Layout of atu, run r12">
 
-The picture is the first routed layout, run r07 (commit 03e277d): the four
-translation cache ways in two columns beside the device pins on the west edge,
-the invalidation queue and pending-table banks along the north, the response
-capture under its pins in the north-east corner, and the walk cache pair on
-the east. Detailed routing was stopped after its second pass in that run.
+The picture is the first cleanly routed layout, run r12 (commit ddd13fe): the
+four translation cache ways in two columns beside the device pins on the west
+edge, the invalidation queue and pending-table banks along the north, the
+response capture in a band of rows under its pins at the north-east, and the
+walk cache pair on the east.
 
 ## Status
 
 The design is **not signed off**. `make signoff` has taken the full design to
-a filled GDS and run every sign-off check on it in both modes at every corner
-(run r07), with detailed routing stopped after its second pass, so routing,
-DRC, LVS, slack and electrical checks fail there. The RTL is frozen (see
-`doc/plan.rst`, section "RTL freeze"). The figures below come from run r07 at
-commit 03e277d unless the row names another run.
+a cleanly routed, filled GDS and run every sign-off check on it in both modes
+at every corner (run r12, commit ddd13fe, before the timing ECO stage was
+added). Routing, DRC, LVS, electrical, clock, IR and power checks pass there;
+setup misses by 15.6 ps at SS on 5 endpoints and hold by 3.4 ps at FF on 2.
+The timing ECO stage repairs both on sign-off's SPEF, but its detailed route
+has not yet finished, so no sign-off run has read its result. Since r12, the
+bench runs review case S1, which fails on the RTL (see below). The RTL is
+frozen (see `doc/plan.rst`, section "RTL freeze"). The figures below come
+from run r12 at commit ddd13fe unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 6 cycles | 5 cycles | r07 (sign-off bench) |
-| Hit throughput | 100% | 100% | r07 (sign-off bench) |
-| Core clock at SS, 0.63 V, 100 C | 909 ps | setup -59.4 ps in `func`, 78 endpoints, on the unfinished route | r07 |
-| Hold at FF | met | -7.9 ps, 9 endpoints on host invalidation inputs | r07 |
-| Outline | 1.25:1, taller than wide | core 161.568 x 201.960 um (1.2500), die 165.024 x 206.280 um | r04, r07 |
-| Utilization at the floorplan | 50% | 50.2% | r04 |
+| Hit latency | at most 6 cycles | 5 cycles | r12 (sign-off bench) |
+| Hit throughput | 100% | 100% | r12 (sign-off bench) |
+| Core clock at SS, 0.63 V, 100 C | 909 ps | setup -15.6 ps in `func`, 5 endpoints, -41.9 ps in all | r12 |
+| Hold at FF | met | -3.4 ps, 2 endpoints on host invalidation inputs | r12 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; DRC only in the 17 rules that stock blocks break | r12 |
+| Slew and load | 0.32 ns, 23.04 fF | worst 0.3116 ns and 16.67 fF, no miss | r12 |
+| Outline | 1.25:1, die at most 34,042 um2 | core 161.568 x 201.960 um, die 165.024 x 206.280 um (34,041 um2) | r04, r12 |
+| Utilization at the floorplan | 50% | 50.2% | r12 |
 | SLVT share | at most 32% of cells | 13.3% | r07 (`make vt-share`) |
-| Static IR drop | at most 3% per rail | VDD 2.14%, VSS 1.18% | r07 (sign-off `ir`) |
-| Signal layers | M1 to M7, one third of M7 free | 864 of 2,579 M7 tracks reserved (33.5%), no signal shape in them | r07 |
-| Clock tree | tree slew 100 ps, sink slew 60 ps | worst 64.9 and 48.6 ps at SS, register skew 37.5 ps | r07 (`make clock-report`) |
-| Power | | 66.5 mW at TT on the workload, 41.9 mW of it in the macros | r07 |
-| Line and branch coverage | at least 90% | 99.6% and 99.2% | r07 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r07 |
-| Revision B | signs off by ECO | not started | |
+| Static IR drop | at most 3% per rail | VDD 1.25%, VSS 1.39% | r12 (sign-off `ir`) |
+| Signal layers | M1 to M7, one third of M7 free | 864 of 2,579 M7 tracks reserved (33.5%), no signal shape in them | r12 |
+| Clock tree | sink slew 60 ps, port register skew 45.5 ps | worst sink slew 54.8 ps at TT, port register skew 28.1 ps at SS | r12 (sign-off `clocks`) |
+| Power | | 65.8 mW at TT on the workload, 41.9 mW in the macros, 9.6 mW in the clock network | r12 |
+| Line and branch coverage | at least 90% | 99.6% and 99.2% | r12 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | r12 |
+| Hold cells | | 2,729 after global route (1,567 on scan hops, 1,162 on inputs), from 4,820 in r11 | r12 (`scripts/hold_classes.tcl`) |
+| Revision B | signs off by ECO | ECO script, constraints, configuration and count check written; tried to global route on r07 only | |
 
 What is closed: the specification and its review, the protocol models, the
-RTL of every unit, the bench with twelve runs, coverage and the mutant bars,
-the constraints for `func` and `shift`, the floorplan, placement, scan, the
-clock tree and global routing at full size, the GDS, the RTL freeze with its
-outline, and the own checks on the final layout: scan shift through all 16
-chains, the four-state run after reset, the SLVT share, the clock report at
-every corner and mode, and the floorplan, pin-side and M7 checks. Each own
-check is seen to fail on a bad copy in `make signoff`.
+RTL of every unit, the bench, coverage and the mutant bars, the constraints
+for `func` and `shift`, the floorplan, placement with the response capture
+under its pins, scan chains grouped by clock gate, the clock tree, global and
+detailed routing to zero violations, fill and GDS, and, on r12, sign-off's
+routing, DRC, LVS, electrical, clock, IR, power, equivalence and gate-level
+checks. The hand-off views of the base (`make views`, LEF and Liberty in
+`views/base`) pass their acceptance at a small top (`make views-accept`) on
+the r07 layout. The own checks (scan shift, four-state run, SLVT share, clock
+report, floorplan) passed on r07 and each fails on its bad copy; on r12 they
+were still running when the session ended.
 
 What is open (each sign-off miss stands in `signoff/pending` with its figure):
 
-- Detailed routing does not finish in a session on the r05 placement: three
-  quarters of its violations lie at the west end of the response fence,
-  where legalization packed the capture flops, hold cells and port buffers
-  into every site (r07, 9,444 violations after pass 1). Two attempts have
-  missed, each judged at global route and kept as a patch in `runs/`: a
-  fence over the whole host strip (r08) clocked the capture flops up to
-  120 ps late and stalled hold repair, and repairing input hold at global
-  route only (r09) left the same packing and worse timing. Cell padding in
-  the fence crashes the detailed placer. Run r10 found the cause: global
-  placement spreads the capture flops under their pins, and the legalizer's
-  group placement then packs every fenced cell against the fence's two side
-  edges. The next attempt legalizes the fence's cells without the group
-  placement; a first try at that failed the placement check.
-- Routing, DRC and LVS follow from the unfinished route (r07).
-- Setup (-59.4 ps) and hold (-7.9 ps) at sign-off, and 28 slew pins and one
-  capacitance pin at SS, all on the unfinished route (r07). The timing ECO
-  stage on the routed database is not yet written.
+- Setup -15.6 ps and hold -3.4 ps at sign-off on r12. The timing ECO stage
+  (`flow/eco.tcl`) repairs both, but its detailed route after a pin-access
+  error reprocessed the whole block (1,384 violations after pass 1) and was
+  stopped. Why a change of 226 nets reopens the route is not yet known.
+- Review case S1 fails in `test=core_reset`: an acknowledgment taken on the
+  first edge after `core_rst_n` falls frees its index but is not counted in
+  `ACK_DROPPED`. A one-flop change to `rtl/atu_shootdown.v`
+  (`runs/s1_rtl_fix.patch`) makes every bench run pass, with coverage
+  99.8% and 99.5% and mutants 26 of 30 and 16 of 20. It is not applied yet,
+  because the layout must be rebuilt from it. Until then the bench, coverage
+  and mutant checks are open.
+- A control mutant (`purge_global_q` toggling) that `test=limits` caught
+  before now survives with the new bench; it needs a better test.
+- The committed views in `views/base` are of r07 and must be copied again
+  from the final layout.
+- Revision B has not run on a routed base. On r07 its ECO added 522 cells
+  and moved 1 (0.77%), and the moved bus still missed setup by 87.7 ps at
+  global route through r07's packed fence; its detailed route needs more
+  memory than the trial had.
+- 908 hold cells sit on the 523 response inputs, because the port budgets'
+  reference register and the capture registers share no clock path and the
+  derates alone take about 28 ps. Clocking the capture band about 25 ps
+  early would remove most of them.
 - runs/signoff.csv holds no recorded figures yet.
 - The full-reset detector counts 64 core cycles, so a 100 ns overlap is a
   full reset only at clocks up to about 1.5 ns; the bench's `reset_min` run
   fails at slower clocks, which lie outside the specification.
-- Four mutants survive over all modules and three in control logic, within
-  the bars; `doc/verification.rst` gives each one's reason.
-- Revision B.
+- The SRAM views are typical only, so paths through the macros are estimates.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -96,10 +110,12 @@ Icarus Verilog and GNU make. The protocol models need Debian's `rumur`.
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs change |
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make own-checks` | the scan shift, four-state and SLVT share checks, each with its bad input |
-| `make cts`, `make route`, `make final` | the clock tree, routing and GDS stages |
+| `make cts`, `make route`, `make timing-eco`, `make final` | the clock tree, routing, timing ECO and GDS stages |
+| `make views`, `make views-accept` | the hand-off views, and their acceptance at a small top |
+| `make revb` | revision B by ECO on the base's final database |
 | `make model` | the Murphi models of the shootdown ordering (outside CI) |
 | `make signoff` | rebuilds every stage from a clean checkout to the GDS, runs `signoff run signoff/atu.toml`, then the own checks with their bad copies; fails if either fails |
-| `make signoff FLOW_THREADS=8 FLOW_ROUTE_END_ITER=1` | the same at a pinned thread count (the stages repeat exactly at a fixed count), with detailed routing stopped after pass 1, as in run r07 |
+| `make signoff FLOW_THREADS=8` | the same at a pinned thread count, as in run r12; the stages repeat exactly at a fixed count |
 | `scripts/drc_map.py REPORT` | sums a detailed-routing violation report by type, layer, 10 um bin and net |
 
 `build/` is a work area that a clean checkout does not have. Link it to a
