@@ -135,14 +135,15 @@ floorplan-check-final-bad: $(FLOW_BUILD)/atu_final.odb
 		|| { echo "flow: the final check failed for another reason"; exit 1; }; \
 	echo "flow: the final check rejected the bypassed flop"
 
-# The floorplan check must reject a copy with one pin and one way out of plan
+# The floorplan check must reject a copy with one pin, one way and one capture register out of plan
 floorplan-check-bad: $(FLOW_BUILD)/scan_stitch.odb
-	@echo "flow: checking a floorplan with one pin and one way out of plan"
+	@echo "flow: checking a floorplan with one pin, one way and one capture register out of plan"
 	FLOORPLAN_DB=$(FLOW_BUILD)/scan_stitch.odb FLOORPLAN_BAD_DB=$(FLOW_BUILD)/floorplan_bad.odb \
 		openroad -no_init -no_splash -exit tests/cases/floorplan_bad/break.tcl
 	@FLOORPLAN_DB=$(FLOW_BUILD)/floorplan_bad.odb openroad -no_init -no_splash -exit scripts/floorplan_check.tcl \
 		> $(FLOW_BUILD)/floorplan_bad.log 2>&1; status=$$?; grep "^FAIL" $(FLOW_BUILD)/floorplan_bad.log; \
 	if [ $$status -eq 0 ]; then echo "flow: the floorplan check passed a bad floorplan"; exit 1; fi; \
 	grep -q "^FAIL pin_sides" $(FLOW_BUILD)/floorplan_bad.log && grep -q "^FAIL tc_orientation" $(FLOW_BUILD)/floorplan_bad.log \
+		&& grep -q "^FAIL response_capture" $(FLOW_BUILD)/floorplan_bad.log \
 		|| { echo "flow: the floorplan check failed for another reason"; exit 1; }; \
 	echo "flow: the floorplan check rejected the bad floorplan"

@@ -25,8 +25,8 @@ so it holds the tree and repair cells too. There the band's rows held the
 west and east ends of the fence, packed full.
 In r11 every column of the band is at about half, which leaves room for the
 hold and repair cells of its bits. The 13.5 um below the band stays under 47%
-everywhere. The picture ``ne_density_r11.png`` shows the placement density
-heat map of the north-east after detailed placement.
+everywhere. The picture ``ne_density_r12.png`` shows the placement density
+heat map of the north-east after detailed placement in run r12, whose placement differs from r11's only in the scan order.
 
 Global route and the first pass
 -------------------------------

@@ -1,4 +1,4 @@
-# Floorplan with one pin and one way out of plan
+# Floorplan with one pin, one way and one capture register out of plan
 
 read_db $::env(FLOORPLAN_DB)
 set block [ord::get_db_block]
@@ -20,5 +20,16 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Move one response capture register below its band
+set register [$block findInst {u_rsp_in/line_data\[100\]$_DFF_P_}]
+if {$register eq "NULL"} {
+  puts "break: no register u_rsp_in/line_data\[100\]"
+  exit 1
+}
+set location [$register getLocation]
+$register setPlacementStatus PLACED
+$register setLocation [lindex $location 0] [expr {[lindex $location 1] - 20 * 270}]
+puts "break: [$register getName] moved 5.4 um south"
 
 write_db $::env(FLOORPLAN_BAD_DB)
