@@ -6,8 +6,11 @@ commit that made r12's route, before the timing ECO stage existed: fill and
 GDS from the routed database, then ``signoff run signoff/atu.toml`` whole in
 both modes at every corner. The run took 31 minutes. It ran in a separate
 checkout, so sign-off had no lock to compare and called ``lock`` not
-applicable. The own checks that ``make signoff`` runs after it were still
-running when the session ended, so none of them is reported for r12.
+applicable. The own checks that ``make signoff`` runs after it all passed,
+and each failed on its bad copy: scan shift through all 16 chains in 137 s,
+the four-state run, the SLVT share (13.7%), the clock report in six sessions
+(port registers within 15.8 ps of the mean, tree slew 64.9 ps and sink slew
+48.6 ps at SS) and the final floorplan check, 20 items.
 
 Verdict
 -------

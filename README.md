@@ -39,7 +39,7 @@ from run r12 at commit ddd13fe unless the row names another run.
 | Slew and load | 0.32 ns, 23.04 fF | worst 0.3116 ns and 16.67 fF, no miss | r12 |
 | Outline | 1.25:1, die at most 34,042 um2 | core 161.568 x 201.960 um, die 165.024 x 206.280 um (34,041 um2) | r04, r12 |
 | Utilization at the floorplan | 50% | 50.2% | r12 |
-| SLVT share | at most 32% of cells | 13.3% | r07 (`make vt-share`) |
+| SLVT share | at most 32% of cells | 13.7% | r12 (`make vt-share`) |
 | Static IR drop | at most 3% per rail | VDD 1.25%, VSS 1.39% | r12 (sign-off `ir`) |
 | Signal layers | M1 to M7, one third of M7 free | 864 of 2,579 M7 tracks reserved (33.5%), no signal shape in them | r12 |
 | Clock tree | sink slew 60 ps, port register skew 45.5 ps | worst sink slew 54.8 ps at TT, port register skew 28.1 ps at SS | r12 (sign-off `clocks`) |
@@ -57,9 +57,11 @@ detailed routing to zero violations, fill and GDS, and, on r12, sign-off's
 routing, DRC, LVS, electrical, clock, IR, power, equivalence and gate-level
 checks. The hand-off views of the base (`make views`, LEF and Liberty in
 `views/base`) pass their acceptance at a small top (`make views-accept`) on
-the r07 layout. The own checks (scan shift, four-state run, SLVT share, clock
-report, floorplan) passed on r07 and each fails on its bad copy; on r12 they
-were still running when the session ended.
+the r07 layout. The own checks passed on r12 and each failed on its bad copy:
+scan shift through all 16 chains, the four-state run after reset, the SLVT
+share, the clock report in every session (port registers within 15.8 ps of
+the mean, tree slew 64.9 ps and sink slew 48.6 ps at SS), and the final
+floorplan, capture band, pin-side, M7 and scan chain checks.
 
 What is open (each sign-off miss stands in `signoff/pending` with its figure):
 
