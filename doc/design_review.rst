@@ -193,10 +193,13 @@ does not contain yet.
      - ``test=core_reset`` offers an acknowledgment and a response on each
        of edges -1 to 6 of a core reset, one edge at a time and then all
        together, and afterwards takes 34 invalidations through every queue
-       index and holds a walk on every walker. It fails on the current RTL.
-       An acknowledgment taken on the first edge after ``core_rst_n`` falls
-       frees its index but is not counted in ``ACK_DROPPED``, because the
-       match in ``atu_shootdown`` sees it before ``core_reset`` is high.
+       index and holds a walk on every walker. It failed on the RTL of the
+       freeze: an acknowledgment taken on the first edge after ``core_rst_n``
+       falls freed its index but was not counted in ``ACK_DROPPED``, because
+       the match in ``atu_shootdown`` saw it before ``core_reset`` was high.
+       ``atu_shootdown`` now registers an acknowledgment seen in the cycle
+       before ``core_reset`` rises (``ack_before_reset_q``) and counts it as
+       a drop owed when the reset rises; the run passes.
    * - S2
      - high
      - A large fill writes a set inside the window of a purge step, which

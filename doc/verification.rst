@@ -460,7 +460,8 @@ check took 100 s, most of it the build.
      - fail
      - 0.38
      - S1 at edge 1: ``ACK_DROPPED reads 0, expected 1 (1 taken in the
-       reset)``, at cycle 26,477
+       reset)``, at cycle 26,477 (RTL of the freeze; passes with the S1
+       change below)
    * - ``+test=ring_reset``
      - pass
      - 0.18
@@ -507,6 +508,15 @@ or index and is counted, and *Nanton-ATU interface*, section "Core reset
 alone", that the agent drops and counts such a reply. The bench holds the
 agent to that for every edge after ``core_rst_n`` falls.
 
+The RTL change for S1 adds one flop to ``atu_shootdown``:
+``ack_before_reset_q`` holds an acknowledgment that was in ``ack_valid_q``
+while ``core_reset`` was low, and the cycle in which ``core_reset`` rises
+adds it to ``drops_owed_q`` whether it matched or not. With it, sign-off's
+``design`` and ``bench`` checks passed all twelve runs (``signoff run``
+with ``--only design,bench``), and its coverage check gave 99.8% of lines
+(893 of 895) and 99.5% of branches (396 of 398). The two lines and two
+branches not reached are in ``rtl/atu_walker.v``, lines 177 to 211.
+
 Before these cases were added, every run except the random ones also passed
 with seeds 2 to 7, and the random run with seeds 1 to 16. The sign-off
 coverage check over the twelve runs gave 99.6% of lines (889 of 893) and
@@ -531,9 +541,13 @@ Mutants
 The mutant check of the sign-off run before the S1, S2, S5 and S8 cases
 were added caught 26 of the 30 mutants drawn over all modules (86.7%, 85%
 needed) and 17 of the 20 drawn in control logic (85%, 70% needed), with one
-more control mutant proved equivalent. It has not been run since, because
-it needs every run to pass with no mutant on, and the core reset run fails
-on S1. The damaged queue entries of the parity run catch the mutant in the tag
+more control mutant proved equivalent. Run again with the new cases and the
+S1 change (``signoff run`` with ``--only coverage,mutants``), it caught 26
+of 30 (86.7%) and 16 of 20 (80%), with one more control mutant proved
+equivalent. The control mutant that now survives, and that
+``test=limits`` caught before, inverts the value loaded into
+``purge_global_q`` (``rtl/atu_shootdown.v``, line 357). No run has yet been
+written that catches it. The damaged queue entries of the parity run catch the mutant in the tag
 correction (``atu_shootdown``, a constant of the syndrome compare), which
 survived before. The four survivors of the full draw are listed below.
 
@@ -562,10 +576,13 @@ survived before. The four survivors of the full draw are listed below.
        about which walk cache set an entry uses, so no check of
        ``WC_PARITY`` or of the read count can be written from it.
 
-The three control survivors are the size register of the held fill loaded on
-the wrong condition, the clock-gate enable of one counter stuck at 1, and the
+The four control survivors of the latest draw are the size register of the
+held fill loaded on the wrong condition, the inverted load of
+``purge_global_q``, the clock-gate enable of one counter stuck at 1, and the
 large-entry flag of a set never cleared by a purge step. The last one makes a
-later small purge visit more sets, which is correct and only slower.
+later small purge visit more sets, which is correct and only slower. The
+``purge_global_q`` mutant is a weakness of the bench, listed under "Not
+covered".
 
 Not covered
 -----------
@@ -601,4 +618,7 @@ These parts of the specification are not checked by any run:
   step on its set and judges only the outcome at the ports.
 * The exact slot in which a ring response leaves: the bench checks that it
   leaves only in a free slot, not that it takes the first one.
+* Whether a purge is taken as global or as one address space: the
+  inverted load of ``purge_global_q`` survives every run of the latest
+  mutant draw.
 * Gate-level runs, which sign-off makes from these runs.

@@ -124,6 +124,7 @@ module atu_shootdown (
   reg  [4:0] ack_index_q;
   reg        ack_generation_q;
   reg        evt_drop_q;
+  reg        ack_before_reset_q;
   reg  [1:0] drops_owed_q;
   reg [31:0] outstanding_q;
   reg [31:0] orphan_q;
@@ -424,18 +425,27 @@ module atu_shootdown (
   wire ack_drop = ack_valid_q & ~ack_match;
 
   // Count drops taken during a core reset once it ends
-  // Up to two acknowledgments reach the match while core_reset is high, before
-  // dev_ack_ready falls. Each is dropped and clears its index, and is counted
-  // after the reset because the counters are held in reset until then.
+  // Up to three acknowledgments are taken after core_rst_n falls, before
+  // dev_ack_ready falls. Each clears its index, and is counted after the reset
+  // because the counters are held in reset until then.
   wire drop_in_reset = ack_drop & core_reset;
   wire drop_now = ack_drop & ~core_reset;
   wire drop_late = ~core_reset & ~drop_now & (drops_owed_q != 2'd0);
+
+  // Owe the acknowledgment of the first reset edge
+  // It reaches the match in the cycle before core_reset rises, so count it as a
+  // drop when core_reset rises, whether it matched or not (test=core_reset, case S1).
+  wire drop_first_edge = ack_before_reset_q & core_reset;
+
+  always @(posedge core_clk) begin
+    ack_before_reset_q <= ack_valid_q & ~core_reset;
+  end
 
   always @(posedge core_clk) begin
     if (full_reset)
       drops_owed_q <= 2'd0;
     else
-      drops_owed_q <= drops_owed_q + {1'b0, drop_in_reset} - {1'b0, drop_late};
+      drops_owed_q <= drops_owed_q + {1'b0, drop_in_reset} + {1'b0, drop_first_edge} - {1'b0, drop_late};
   end
 
   // Decode the indexes that change

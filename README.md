@@ -25,7 +25,8 @@ added). Routing, DRC, LVS, electrical, clock, IR and power checks pass there;
 setup misses by 15.6 ps at SS on 5 endpoints and hold by 3.4 ps at FF on 2.
 The timing ECO stage repairs both on sign-off's SPEF, but its detailed route
 has not yet finished, so no sign-off run has read its result. Since r12, the
-bench runs review case S1, which fails on the RTL (see below). The RTL is
+bench runs review case S1, and the RTL has a one-flop change for it (see
+below). The RTL is
 frozen (see `doc/plan.rst`, section "RTL freeze"). The figures below come
 from run r12 at commit ddd13fe unless the row names another run.
 
@@ -69,13 +70,13 @@ What is open (each sign-off miss stands in `signoff/pending` with its figure):
   (`flow/eco.tcl`) repairs both, but its detailed route after a pin-access
   error reprocessed the whole block (1,384 violations after pass 1) and was
   stopped. Why a change of 226 nets reopens the route is not yet known.
-- Review case S1 fails in `test=core_reset`: an acknowledgment taken on the
-  first edge after `core_rst_n` falls frees its index but is not counted in
-  `ACK_DROPPED`. A one-flop change to `rtl/atu_shootdown.v`
-  (`runs/s1_rtl_fix.patch`) makes every bench run pass, with coverage
-  99.8% and 99.5% and mutants 26 of 30 and 16 of 20. It is not applied yet,
-  because the layout must be rebuilt from it. Until then the bench, coverage
-  and mutant checks are open.
+- Review case S1 failed in `test=core_reset` on the RTL of run r12: an
+  acknowledgment taken on the first edge after `core_rst_n` falls freed its
+  index but was not counted in `ACK_DROPPED`. One flop in
+  `rtl/atu_shootdown.v` (`ack_before_reset_q`) now counts it; with it every
+  bench run passes, coverage is 99.8% and 99.5% and mutants 26 of 30 and
+  16 of 20 (`signoff run --only`). The layout of r12 is from the RTL before
+  that change and is rebuilt from it.
 - A control mutant (`purge_global_q` toggling) that `test=limits` caught
   before now survives with the new bench; it needs a better test.
 - The committed views in `views/base` are of r07 and must be copied again
