@@ -199,14 +199,17 @@ Hand-off views
 --------------
 
 Run ``make views`` once the finish stage has written ``build/flow/atu_final.odb``.
-It writes the views that chip integration reads into ``build/flow/views/``. The
-GDS is the finish stage's ``build/flow/atu_final.gds``.
+It writes the views that chip integration reads into ``build/flow/views/base/``.
+``make views VIEWS_REVISION=revb`` does the same for revision B from its ECO
+database, into ``build/flow/views/revb/``. ``make signoff`` builds the views of
+the base, because sign-off holds the committed copies to them.
 
 ==================================  ===============================================
 File                                Content
 ==================================  ===============================================
-``atu.lef``                         Abstract with every signal pin and the M9
-                                    supply straps as pins
+``atu.gds``                         The finish stage's layout
+``atu.lef``                         Abstract with every signal pin and the M8 and
+                                    M9 supply straps as pins
 ``atu.v``                           Netlist without supply pins, fillers or taps
 ``atu_pg.v``                        Netlist with supply pins and every cell, for LVS
 ``atu_SS.lib``, ``atu_TT.lib``,     Timing models in functional mode
@@ -214,13 +217,19 @@ File                                Content
 ``atu_SS.spef``, ``atu_TT.spef``,   Extracted parasitics
 ``atu_FF.spef``
 ``atu.sdc``, ``atu_func.sdc``,      The constraints, as the flow and sign-off read
-``atu_shift.sdc``                   them
+``atu_shift.sdc``                   them, with revision B's own mode files beside
+                                    them in its folder
 ==================================  ===============================================
+
+``make views-copy`` copies the abstract and the three timing models into
+``views/base/`` (or ``views/revb/``) for committing. Copy them again whenever
+the final layout changes, or sign-off's ``rebuilt`` check fails.
 
 The abstract is written with ``-bloat_occupied_layers``, so that every layer the
 block uses is obstructed over the whole block and the top routes nothing through
 it. The reserved stripes on M7 are then cut out of the M7 obstruction, because
-the chip mesh runs in them over the block. The default abstract would not serve
+the chip mesh runs in them over the block, and M8 and M9 are obstructed only
+between the supply pins. The default abstract would not serve
 here. It obstructs only the block's own shapes with a margin, which leaves gaps
 in the lower layers, and it copies the block's M7 routing obstructions, which
 closes the stripes.

@@ -159,7 +159,8 @@ foreach inst $held {
 check_placement -verbose
 
 # Find the nets to route again
-# A net is routed again when one of its cells is new, resized or moved, or when its pins changed.
+# A net is routed again when one of its cells is new, resized or moved, or when its pins changed. The resizer has already
+# destroyed the wires of the nets that it changed, so most of these have none left.
 set moved 0
 set touched_nets {}
 foreach inst [$block getInsts] {
@@ -191,7 +192,9 @@ puts "flow: [llength [dict keys $touched_nets]] nets to route again, $rewired of
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt -verbose
 
 # Route in detail
-# The router can stop with DRT-1231 on a pin next to a new cell whose net was not touched. Such a net loses its wires too, and the router runs again.
+# The router starts from the routed nets but still works over the whole block in its first two passes, so it needs about the
+# memory of the route stage. It can stop with DRT-1231 on a pin next to a new cell whose net was not touched. Such a net
+# loses its wires too, and the router runs again from pin access.
 set_thread_count $::env(FLOW_THREADS)
 set passes {}
 if {[info exists ::env(FLOW_ROUTE_END_ITER)] && $::env(FLOW_ROUTE_END_ITER) ne ""} {
