@@ -4,6 +4,7 @@ SIGNOFF_CORES ?= 8
 # Extra flags of the whole sign-off run, such as --record after a change that moves its figures
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/atu.toml
+CONFIG_REVB := signoff/atu_revb.toml
 
 .PHONY: all check ci-function bench early model power-sources signoff clean
 
@@ -41,11 +42,15 @@ build/flow/atu_power.toml: build/flow/pdn.odb scripts/power_sources.tcl
 power-sources: build/flow/atu_power.toml
 	cp build/flow/atu_power.toml signoff/atu_power.toml
 
-# Whole sign-off of the routed block, then the own checks
-# The own checks run even when sign-off fails, and make fails if either does.
-signoff: final build/flow/atu_power.toml
+# Whole sign-off of both revisions, then the own checks
+# Revision B's sign-off runs even when the base's fails, and the own checks run even when sign-off fails. make fails if any does.
+signoff: final build/flow/atu_power.toml revb
+	$(MAKE) views VIEWS_REVISION=revb
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) -k own-checks clock-report clock-report-bad floorplan-check-final floorplan-check-final-bad || status=1; \
+	signoff run $(CONFIG_REVB) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks clock-report clock-report-bad floorplan-check-final floorplan-check-final-bad \
+		views-accept views-accept-bad revb-count revb-count-bad floorplan-check-revb || status=1; \
+	$(MAKE) views-accept VIEWS_REVISION=revb || status=1; \
 	exit $$status
 
 clean:

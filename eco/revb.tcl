@@ -136,13 +136,16 @@ foreach name $pin_order {
 puts "revb: $swapped hold cells of the response bus turned into buffers in place"
 
 # Find the east band
-# The floorplan keeps a soft blockage along the upper east edge for these buffers.
-set band ""
+# The floorplan keeps a soft blockage along the upper east edge for these buffers. The capture band's blockage also
+# reaches the east edge in the upper half, so the band must also start east of the core's middle.
+set bands {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$blockage isSoft] && [$box xMax] == [$core xMax] && [$box yMin] >= ([$core yMin] + [$core yMax]) / 2 - 1} { set band $box }
+  if {![$blockage isSoft] || [$box xMax] != [$core xMax]} continue
+  if {[$box yMin] >= ([$core yMin] + [$core yMax]) / 2 - 1 && [$box xMin] > ([$core xMin] + [$core xMax]) / 2} { lappend bands $box }
 }
-if {$band eq ""} { utl::error FLW 93 "no soft band along the upper east edge" }
+if {[llength $bands] != 1} { utl::error FLW 93 "[llength $bands] soft bands along the upper east edge, one expected" }
+set band [lindex $bands 0]
 set band_x [expr {[microns [$band xMax]] - 0.5}]
 puts [format "revb: east band %.2f to %.2f um in x, %.2f to %.2f um in y" [microns [$band xMin]] [microns [$band xMax]] [microns [$band yMin]] [microns [$band yMax]]]
 

@@ -2393,6 +2393,90 @@ module atu_tb;
     purge_check(second_pages, kept);
   endtask
 
+  // Purge scope of invalidations that wait for the device
+  // PASIDs D6 and 4D6 map the same twelve VAs. Each trial queues one single-page invalidation per VA while
+  // dev_inv_ready is low, global and named for a third PASID or scoped to D6 in turn, and the device then takes
+  // them from one of two adjacent cycles. The trials swap the scopes, so every queue position meets both scopes
+  // at both release phases. The tables do not change, so the hit bit alone shows what each purge left.
+  task automatic scope_behind_device();
+    bit [19:0]   first;
+    bit [19:0]   second;
+    bit [19:0]   named;
+    int          first_pages [$];
+    int          second_pages [$];
+    int          first_probes [$];
+    int          second_probes [$];
+    bit          global_scope [$];
+    int          ids [$];
+    int          ready_pct;
+    int unsigned release_cycle;
+
+    progress("purge scope of invalidations held by the device");
+    first = 20'h000D6;
+    second = 20'h004D6;
+    named = 20'h3D3D3;
+    for (int i = 0; i < 12; i++) begin
+      first_pages.push_back(map_page(first, make_va(9'h0D6, 9'h151, 9'h02B, 9'h020 + 9'(9 * i)), 1, 3'b111));
+      second_pages.push_back(map_page(second, make_va(9'h0D6, 9'h151, 9'h02B, 9'h020 + 9'(9 * i)), 1, 3'b111));
+    end
+    ask_again(first_pages, 1'b0, 1'b0);
+    ask_again(second_pages, 1'b0, 1'b0);
+    wait_idle();
+    ready_pct = inv_ready_pct;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      ids.delete();
+      global_scope.delete();
+
+      // Queue the invalidations with the device not ready
+      inv_ready_pct = 0;
+      for (int i = 0; i < 12; i++) begin
+        global_scope.push_back((i + trial / 2) % 2 == 0);
+        if (global_scope[i])
+          ids.push_back(invalidate(named, reference.pages[first_pages[i]].vpn, 6'd0, 1'b1, 1'b1));
+        else
+          ids.push_back(invalidate(first, reference.pages[first_pages[i]].vpn, 6'd0, 1'b0, 1'b1));
+      end
+      while (!invs[ids[11]].accepted)
+        @(negedge core_clk);
+
+      // Release the device at the trial's phase
+      release_cycle = invs[ids[11]].accept_cycle + 3000 + trial % 2;
+      while (cycle < release_cycle)
+        @(negedge core_clk);
+      inv_ready_pct = 100;
+      foreach (ids[i])
+        wait_done(ids[i]);
+      inv_ready_pct = ready_pct;
+      progress($sformatf("scope trial %0d: 12 invalidations held until cycle %0d, %s first, last done at %0d",
+                         trial, release_cycle, global_scope[0] ? "global" : "PASID", invs[ids[11]].done_cycle));
+
+      // Ask for every page once and judge its hit bit
+      first_probes.delete();
+      second_probes.delete();
+      for (int i = 0; i < 12; i++) begin
+        first_probes.push_back(issue(first, page_va(first_pages[i]), 3'b001, 1'b0, 1'b1));
+        second_probes.push_back(issue(second, page_va(second_pages[i]), 3'b001, 1'b0, 1'b1));
+      end
+      wait_idle();
+      for (int i = 0; i < 12; i++) begin
+        if (!watch_cycle.exists(first_probes[i]) || !watch_cycle.exists(second_probes[i])) begin
+          fail($sformatf("scope trial %0d: no completion for the pages of invalidation tag %h", trial, invs[ids[i]].tag));
+          continue;
+        end
+        if (watch_hit[first_probes[i]])
+          fail($sformatf("scope trial %0d: %s invalidation tag %h of vpn %h left the page of PASID %h cached after its done",
+                         trial, global_scope[i] ? "global" : "PASID", invs[ids[i]].tag, invs[ids[i]].vpn, first));
+        if (global_scope[i] && watch_hit[second_probes[i]])
+          fail($sformatf("scope trial %0d: global invalidation tag %h of vpn %h, named for PASID %h, left the page of PASID %h cached after its done",
+                         trial, invs[ids[i]].tag, invs[ids[i]].vpn, named, second));
+        if (!global_scope[i] && !watch_hit[second_probes[i]])
+          fail($sformatf("scope trial %0d: invalidation tag %h of PASID %h vpn %h purged the page of PASID %h",
+                         trial, invs[ids[i]].tag, first, invs[ids[i]].vpn, second));
+      end
+    end
+  endtask
+
   // Walks and fills against leaf-only invalidations elsewhere in their PASID
   // Every walker holds a walk in one 1 GB region while another region of the PASID is invalidated, first with the
   // walks waiting on their leaves and then while their fills queue for the cache. No walk overlaps, so each installs.
@@ -2763,6 +2847,9 @@ module atu_tb;
     id = invalidate(20'h00000, 36'd0, 6'd36, 1'b1, 1'b1);
     wait_done(id);
     busy_walkers();
+    id = invalidate(20'h00000, 36'd0, 6'd36, 1'b1, 1'b1);
+    wait_done(id);
+    scope_behind_device();
     id = invalidate(20'h00000, 36'd0, 6'd36, 1'b1, 1'b1);
     wait_done(id);
 
