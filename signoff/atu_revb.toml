@@ -178,3 +178,21 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M8", "M9", "V7", "V8"]
 except = ["host_rsp_data*", "host_rsp_tag*", "revb_*"]
 reason = "revision B moves host_rsp_data and host_rsp_tag to the upper east edge and adds the buffers and repair cells of that bus, all named revb_*"
+
+# Hand-off views of revision B
+# make views-copy VIEWS_REVISION=revb copies the abstract and the timing models from the built views.
+[[rebuilt]]
+committed = "views/revb/atu.lef"
+built = "build/flow/views/revb/atu.lef"
+
+[[rebuilt]]
+committed = "views/revb/atu_SS.lib"
+built = "build/flow/views/revb/atu_SS.lib"
+
+[[rebuilt]]
+committed = "views/revb/atu_TT.lib"
+built = "build/flow/views/revb/atu_TT.lib"
+
+[[rebuilt]]
+committed = "views/revb/atu_FF.lib"
+built = "build/flow/views/revb/atu_FF.lib"
