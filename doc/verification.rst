@@ -235,7 +235,12 @@ Runs
        the old entry is returned. Then 24 walks held on
        their leaves, one per walker, while each of the 18 1 GB regions one
        bit away from theirs is invalidated, and eight invalidations of a far
-       region while their fills queue for the cache. Then
+       region while their fills queue for the cache. Then two trials of 12
+       one-page invalidations over two PASIDs that map the same 12 VAs,
+       global (named for a third PASID) and scoped to one PASID in turn,
+       queued while ``dev_inv_ready`` is low for 4,000 cycles. The device
+       then takes the first five 900 or 901 cycles apart and the rest at
+       once. Then
        invalidations of every scope under traffic, a 2 MB page held in eight
        sets and invalidated by one 4 KB range, full purges under
        back-to-back hits, fills and purges among back-to-back hits, an
@@ -249,13 +254,15 @@ Runs
        under back-to-back hits, and last one walk among sustained hits.
      - Every overlapping page misses after the done and every other one
        hits; all 24 held walks install. After each freed-pointer case the
-       three pages under the entry miss and walk the new tables. No old
-       translation after the device invalidation, hit rate during purges,
-       lookup rate during a purge with fills, no false miss, the 2 MB entry that was
-       filled during the purge hits and then misses after the invalidation
-       of its page, the walk completion within 44 cycles of its last
-       response.
-     - Guarantees 1-3; R6, R7, R8, R9, C2, S2, S5
+       three pages under the entry miss and walk the new tables. After each
+       trial behind the held device, both PASIDs' pages miss under a global
+       invalidation, and under a scoped one only that PASID's page misses.
+       No old translation after the device invalidation, hit rate during
+       purges, lookup rate during a purge with fills, no false miss, the
+       2 MB entry that was filled during the purge hits and then misses
+       after the invalidation of its page, the walk completion within 44
+       cycles of its last response.
+     - Guarantees 1-3, purge scope; R6, R7, R8, R9, C2, S2, S5
    * - ``+test=ring``
      - Reads and writes of every register and unlisted addresses, counter
        clears, a clear of ``REQUESTS`` against one request in each of 49
@@ -444,13 +451,13 @@ check took 100 s, most of it the build.
        invalidation held 600 cycles, 42,417 cycles
    * - ``+test=invalidate``
      - pass
-     - 0.92
-     - full purge 1,048 cycles at 75.6% hits, eight purges 8,244 cycles at
-       75.2%, one-page purge 36 cycles, 25 S2 offsets, full purge with 96
-       fills 1,432 cycles with lookups and hits in 68.7% of the cycles and
-       62.6% while fills were due, walk completion 8 cycles after its
-       response, 417 completions with an old translation before their
-       invalidation, 104,045 cycles
+     - 1.38
+     - two purge-scope trials behind a held device, full purge 1,048 cycles
+       at 75.6% hits, eight purges 8,244 cycles at 75.2%, one-page purge 36
+       cycles, 25 S2 offsets, full purge with 96 fills 1,432 cycles with
+       lookups and hits in 68.7% of the cycles and 62.6% while fills were
+       due, walk completion 8 cycles after its response, 448 completions
+       with an old translation before their invalidation, 121,812 cycles
    * - ``+test=ring``
      - pass
      - 0.51
@@ -485,7 +492,12 @@ check took 100 s, most of it the build.
      -
 
 The twelve runs take 6.1 s of simulation together in that check, against
-4.6 s before the S1, S2, S5 and S8 cases were added. The core reset run
+4.6 s before the S1, S2, S5 and S8 cases were added. The ``+test=invalidate``
+row comes from a later check (``signoff run signoff/atu.toml --only
+design,bench``), made after the purge-scope trials behind a held device
+were added, in which all twelve runs passed with 6.4 s of simulation
+together. The trials add 17,767 cycles to that run, which took 104,045
+cycles before them. The core reset run
 stops at its first error, so in that check it leaves out the S1 trials after
 edge 1. Run with ``+max_errors=100`` it completes them, and only the edge 1
 trial and the trial with all eight edges fail, both on ``ACK_DROPPED``. Every
@@ -544,12 +556,36 @@ needed) and 17 of the 20 drawn in control logic (85%, 70% needed), with one
 more control mutant proved equivalent. Run again with the new cases and the
 S1 change (``signoff run`` with ``--only coverage,mutants``), it caught 26
 of 30 (86.7%) and 16 of 20 (80%), with one more control mutant proved
-equivalent. The control mutant that now survives, and that
-``test=limits`` caught before, inverts the value loaded into
-``purge_global_q`` (``rtl/atu_shootdown.v``, line 357). No run has yet been
-written that catches it. The damaged queue entries of the parity run catch the mutant in the tag
-correction (``atu_shootdown``, a constant of the syndrome compare), which
-survived before. The four survivors of the full draw are listed below.
+equivalent. The damaged queue entries of the parity run catch the mutant
+in the tag correction (``atu_shootdown``, a constant of the syndrome
+compare), which survived before.
+
+The control mutant that survived that run, and that ``test=limits`` caught
+before, inverts the next value of ``purge_global_q``
+(``rtl/atu_shootdown.v``, line 357). The flop then loads the inverted scope
+of an invalidation and toggles in every cycle in which it holds, so a purge
+takes the right scope or the wrong one according to how many cycles its
+invalidation waited before the purge started. A global invalidation then
+purges only the PASID that it names, and a scoped one purges every PASID.
+An invalidation that goes from the queue straight to its purge always waits
+the same number of cycles, so the purge-scope cases of ``test=invalidate``
+passed. The trials behind a held device, added to that run for this
+mutant, make invalidations wait for the device for lengths that differ by
+one cycle. A copy of the RTL with the change, built with the bench check's
+Verilator command, fails ``+test=invalidate`` in the first trial with
+``scope trial 0: global invalidation tag 0032 of vpn 6b544567a left the
+page of PASID 000d6 cached after its done`` and passes the other eleven
+runs. The run also fails on the copy with ``+seed`` 2 to 7, and passes on
+the RTL with seeds 1 to 7.
+
+With these trials, the mutant check (``signoff run signoff/atu.toml --only
+coverage,mutants -j 4``) caught 26 of 30 (86.7%) and 17 of 20 (85%), with
+one more control mutant proved equivalent, and names ``test=invalidate`` as
+the run that catches the ``purge_global_q`` mutant. No other mutant changed
+its verdict. The coverage check of the same command gave 99.8% of lines
+(893 of 895) and 99.5% of branches (396 of 398), with the same two lines
+and two branches of ``rtl/atu_walker.v`` not reached. The four survivors of
+the full draw are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -576,13 +612,11 @@ survived before. The four survivors of the full draw are listed below.
        about which walk cache set an entry uses, so no check of
        ``WC_PARITY`` or of the read count can be written from it.
 
-The four control survivors of the latest draw are the size register of the
-held fill loaded on the wrong condition, the inverted load of
-``purge_global_q``, the clock-gate enable of one counter stuck at 1, and the
-large-entry flag of a set never cleared by a purge step. The last one makes a
-later small purge visit more sets, which is correct and only slower. The
-``purge_global_q`` mutant is a weakness of the bench, listed under "Not
-covered".
+The three control survivors of the latest draw are the size register of the
+held fill loaded on the wrong condition, the clock-gate enable of one counter
+stuck at 1, and the large-entry flag of a set never cleared by a purge step.
+The last one makes a later small purge visit more sets, which is correct and
+only slower.
 
 Not covered
 -----------
@@ -618,7 +652,4 @@ These parts of the specification are not checked by any run:
   step on its set and judges only the outcome at the ports.
 * The exact slot in which a ring response leaves: the bench checks that it
   leaves only in a free slot, not that it takes the first one.
-* Whether a purge is taken as global or as one address space: the
-  inverted load of ``purge_global_q`` survives every run of the latest
-  mutant draw.
 * Gate-level runs, which sign-off makes from these runs.

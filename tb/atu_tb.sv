@@ -2394,10 +2394,10 @@ module atu_tb;
   endtask
 
   // Purge scope of invalidations that wait for the device
-  // PASIDs D6 and 4D6 map the same twelve VAs. Each trial queues one single-page invalidation per VA while
-  // dev_inv_ready is low, global and named for a third PASID or scoped to D6 in turn, and the device then takes
-  // them from one of two adjacent cycles. The trials swap the scopes, so every queue position meets both scopes
-  // at both release phases. The tables do not change, so the hit bit alone shows what each purge left.
+  // PASIDs D6 and 4D6 map the same twelve VAs, and each trial invalidates every VA once, global (named for a third
+  // PASID) and scoped to D6 in turn. The device holds dev_inv_ready low for 4,000 cycles, then takes the first five
+  // 900 or 901 cycles apart and the rest at once, so that the invalidations queued behind them wait for lengths that
+  // differ by one cycle. The tables do not change, so the hit bit alone shows what each purge left.
   task automatic scope_behind_device();
     bit [19:0]   first;
     bit [19:0]   second;
@@ -2409,7 +2409,7 @@ module atu_tb;
     bit          global_scope [$];
     int          ids [$];
     int          ready_pct;
-    int unsigned release_cycle;
+    int unsigned start;
 
     progress("purge scope of invalidations held by the device");
     first = 20'h000D6;
@@ -2424,14 +2424,14 @@ module atu_tb;
     wait_idle();
     ready_pct = inv_ready_pct;
 
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 2; trial++) begin
       ids.delete();
       global_scope.delete();
 
       // Queue the invalidations with the device not ready
       inv_ready_pct = 0;
       for (int i = 0; i < 12; i++) begin
-        global_scope.push_back((i + trial / 2) % 2 == 0);
+        global_scope.push_back((i + trial) % 2 == 0);
         if (global_scope[i])
           ids.push_back(invalidate(named, reference.pages[first_pages[i]].vpn, 6'd0, 1'b1, 1'b1));
         else
@@ -2439,17 +2439,24 @@ module atu_tb;
       end
       while (!invs[ids[11]].accepted)
         @(negedge core_clk);
+      start = cycle;
+      wait_cycles(4000);
 
-      // Release the device at the trial's phase
-      release_cycle = invs[ids[11]].accept_cycle + 3000 + trial % 2;
-      while (cycle < release_cycle)
-        @(negedge core_clk);
-      inv_ready_pct = 100;
+      // Take the first five one at a time, then the rest
+      foreach (ids[i]) begin
+        inv_ready_pct = 100;
+        while (!invs[ids[i]].sent)
+          @(negedge core_clk);
+        if (i < 4) begin
+          inv_ready_pct = 0;
+          wait_cycles(900 + (i / 2) % 2);
+        end
+      end
       foreach (ids[i])
         wait_done(ids[i]);
       inv_ready_pct = ready_pct;
-      progress($sformatf("scope trial %0d: 12 invalidations held until cycle %0d, %s first, last done at %0d",
-                         trial, release_cycle, global_scope[0] ? "global" : "PASID", invs[ids[11]].done_cycle));
+      progress($sformatf("scope trial %0d: 12 invalidations queued at %0d, sent from %0d to %0d, last done at %0d",
+                         trial, start, invs[ids[0]].sent_cycle, invs[ids[11]].sent_cycle, invs[ids[11]].done_cycle));
 
       // Ask for every page once and judge its hit bit
       first_probes.delete();
@@ -2464,15 +2471,21 @@ module atu_tb;
           fail($sformatf("scope trial %0d: no completion for the pages of invalidation tag %h", trial, invs[ids[i]].tag));
           continue;
         end
-        if (watch_hit[first_probes[i]])
-          fail($sformatf("scope trial %0d: %s invalidation tag %h of vpn %h left the page of PASID %h cached after its done",
-                         trial, global_scope[i] ? "global" : "PASID", invs[ids[i]].tag, invs[ids[i]].vpn, first));
-        if (global_scope[i] && watch_hit[second_probes[i]])
-          fail($sformatf("scope trial %0d: global invalidation tag %h of vpn %h, named for PASID %h, left the page of PASID %h cached after its done",
-                         trial, invs[ids[i]].tag, invs[ids[i]].vpn, named, second));
-        if (!global_scope[i] && !watch_hit[second_probes[i]])
-          fail($sformatf("scope trial %0d: invalidation tag %h of PASID %h vpn %h purged the page of PASID %h",
-                         trial, invs[ids[i]].tag, first, invs[ids[i]].vpn, second));
+        if (global_scope[i]) begin
+          if (watch_hit[first_probes[i]])
+            fail($sformatf("scope trial %0d: global invalidation tag %h of vpn %h left the page of PASID %h cached after its done",
+                           trial, invs[ids[i]].tag, invs[ids[i]].vpn, first));
+          if (watch_hit[second_probes[i]])
+            fail($sformatf("scope trial %0d: global invalidation tag %h of vpn %h, named for PASID %h, left the page of PASID %h cached after its done",
+                           trial, invs[ids[i]].tag, invs[ids[i]].vpn, named, second));
+        end else begin
+          if (watch_hit[first_probes[i]])
+            fail($sformatf("scope trial %0d: invalidation tag %h of PASID %h vpn %h left its page cached after its done",
+                           trial, invs[ids[i]].tag, first, invs[ids[i]].vpn));
+          if (!watch_hit[second_probes[i]])
+            fail($sformatf("scope trial %0d: invalidation tag %h of PASID %h vpn %h purged the page of PASID %h",
+                           trial, invs[ids[i]].tag, first, invs[ids[i]].vpn, second));
+        end
       end
     end
   endtask
