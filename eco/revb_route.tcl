@@ -12,7 +12,61 @@ if {[info exists ::env(FLOW_ROUTE_END_ITER)] && $::env(FLOW_ROUTE_END_ITER) ne "
   set passes [list -droute_end_iter $::env(FLOW_ROUTE_END_ITER)]
   puts "revb: detailed routing stops after pass $::env(FLOW_ROUTE_END_ITER)"
 }
-detailed_route -output_drc $revb/detail_route_drc.rpt -verbose 1 {*}$passes
+
+# Free the nets that a new router session cannot keep
+# As in the base timing ECO: the clock nets with a non-default rule are routed again in this session, since their routes
+# read back from the database break spacing to the rails at their pins, and so are the nets of the cells that abut a
+# new revb_* cell, whose pins DRT-1231 names.
+set rows {}
+foreach inst [$block getInsts] {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set freed_nets {}
+foreach inst [$block getInsts] {
+  if {![string match revb_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set freed_nets $net 1 }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { dict set freed_nets $net 1 }
+}
+set freed 0
+foreach net [dict keys $freed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr freed
+  }
+}
+puts "revb: $freed more nets lose their wires"
+
+# Route, and again without the wires of a net whose pin has no access point
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $revb/detail_route_drc.rpt -verbose 1 {*}$passes} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {DRT-1231\]\s+Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || $pins eq ""} {
+    utl::error FLW 96 "detailed routing failed: $message"
+  }
+  foreach {match pin_name} $pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 97 "DRT-1231 names $pin_name, which is on no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "revb: $pin_name has no access point, its net [[$iterm getNet] getName] loses its wires"
+  }
+}
 
 # Count the violations
 set violations 0

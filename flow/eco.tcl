@@ -163,12 +163,14 @@ check_placement -verbose
 # destroyed the wires of the nets that it changed, so most of these have none left.
 set moved 0
 set touched_nets {}
+set changed_cells {}
 foreach inst [$block getInsts] {
   if {[dict exists $placement $inst]} {
     lassign [dict get $placement $inst] master location orient
     if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} continue
     if {![dict exists $resized $inst]} { incr moved }
   }
+  lappend changed_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets $net 1 }
@@ -191,10 +193,47 @@ puts "flow: [llength [dict keys $touched_nets]] nets to route again, $rewired of
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt -verbose
 
+# Free the nets that a new router session cannot keep
+# Read back from the database, the routes of the clock nets with a non-default rule break M1 and M2 spacing to the rails
+# at their pins, which the router cannot repair (819 violations on 185 of r13's 202 such nets, unchanged for 60 passes).
+# Routed again in this session, as in the route stage, they are clean. The nets of the cells that abut a changed cell
+# lose their wires too, since their pins are the ones that DRT-1231 names. Both keep their guides.
+set rows {}
+foreach inst [$block getInsts] {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach [expr {4 * $site_width}]
+set freed_nets {}
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set freed_nets $net 1 }
+    }
+  }
+}
+set neighbour_nets [dict size $freed_nets]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { dict set freed_nets $net 1 }
+}
+set freed 0
+foreach net [dict keys $freed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr freed
+  }
+}
+puts "flow: $freed more nets lose their wires, of [dict size $freed_nets] on neighbours of changed cells ($neighbour_nets) or with non-default rules"
+
 # Route in detail
 # The router starts from the routed nets but still works over the whole block in its first two passes, so it needs about the
-# memory of the route stage. It can stop with DRT-1231 on a pin next to a new cell whose net was not touched. Such a net
-# loses its wires too, and the router runs again from pin access.
+# memory of the route stage. Should it still stop with DRT-1231 on a pin whose net kept its wires, that net loses its
+# wires too, and the router runs again from pin access.
 set_thread_count $::env(FLOW_THREADS)
 set passes {}
 if {[info exists ::env(FLOW_ROUTE_END_ITER)] && $::env(FLOW_ROUTE_END_ITER) ne ""} {
