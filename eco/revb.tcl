@@ -153,6 +153,8 @@ puts [format "revb: east band %.2f to %.2f um in x, %.2f to %.2f um in y" [micro
 # One buffer drives at most 120 um of route. A BUFx4 then sees about 30 fF and gives an edge of about 70 ps at the slow corner.
 # The first buffer stands in the band beside the pin. Repeaters follow at equal steps along the route, north through
 # the band and then west to the first cell of the capture path. Each buffer takes over every load of the net before it.
+# A buffer's output net must not share the buffer's name, since a netlist gives cells and nets one namespace and the
+# parasitics of such a net do not reach its driver.
 set reach 120.0
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_suffix]
 set added 0
@@ -180,7 +182,7 @@ foreach name $pin_order {
       lassign [list [expr {$band_x - ($along - abs($rise))}] $target_y] x y
     }
     set buffer [odb::dbInst_create $block $buffer_master revb_${field}_${bit}_$k]
-    set output [odb::dbNet_create $block revb_${field}_${bit}_$k]
+    set output [odb::dbNet_create $block revb_${field}_${bit}_${k}_out]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       $iterm disconnect

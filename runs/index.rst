@@ -21,6 +21,7 @@ r09    0721282    global route       -35.1     -78.6     -7.6     0         \-  
 r10    244b0f7    detailed place     \-        \-        \-       \-        \-      \-
 r11    ce217f4    detailed route, 0  0.0       0.0       met      0         16,977  \-
 r12    ddd13fe    sign-off           -15.6     -41.9     -3.4     0         0       8,798
+r13    a248c9b    sign-off, ECO      -23.4     -754      +3.9     0         0       8,798
 =====  =========  =================  ========  ========  =======  ========  ======  ===========
 
 Records
@@ -41,3 +42,4 @@ Records
    r11_capture_band
    r12_clean_route
    r12_signoff
+   r13_rebuild_and_eco
