@@ -34,9 +34,11 @@ Target                 Result
 ``make timing-eco``    sign-off's parasitics of the routed block
                        (``make route-parasitics``), then the timing ECO stage
 ``make final``         fill, supply connection, ``atu_final.odb``, DEF and GDS
-``make signoff``       ``make final``, the bump feed points, ``signoff run``, then the
-                       own checks with their bad copies; ``SIGNOFF_FLAGS=--record``
-                       records the figures in ``runs/signoff.csv``
+``make signoff``       ``make final``, revision B, the views of both revisions, the
+                       bump feed points, ``signoff run`` on both configurations,
+                       then the own checks with their bad copies and the views
+                       acceptance; ``SIGNOFF_FLAGS=--record`` records the figures
+                       in ``runs/signoff.csv``
 ``make clock-report``  insertion delay, skew at the port registers and clock-pin slew
                        on the final layout, at each corner and mode
 =====================  ================================================================
@@ -77,7 +79,9 @@ Stage               Work
 ``eco``             On the routed block with sign-off's SPEF at SS and FF, repair of
                     slew and capacitance, setup at SS with 10 ps in hand and hold at
                     FF, legalization of the changed cells only, new wires for every
-                    changed net, and detailed routing, which may leave no violation.
+                    changed net, for the clock nets with non-default rules and for
+                    the nets of the cells beside each change, and detailed
+                    routing, which may leave no violation.
 ``finish``          Filler cells, supply connection, the final database, DEF and
                     GDS, from the ECO's database.
 ==================  ==================================================================
