@@ -170,3 +170,53 @@ Each figure is the worst over the registers that the port reaches
 (``u_rsp_in/line_data[100]`` for the response bit, and
 ``u_shootdown/walk_pasid_q[12]`` for setup and ``stage_data_q[28]`` for hold
 of the invalidation bit).
+
+Revision B, first ECO
+---------------------
+
+``make revb FLOW_THREADS=8`` on r13's final layout, then ``make views
+views-copy VIEWS_REVISION=revb``, ``make revb-count revb-count-bad
+floorplan-check-revb`` and ``signoff run signoff/atu_revb.toml -j 8 -v``.
+
+=========================================  ==================================
+Figure                                     Revision B on r13
+=========================================  ==================================
+Base instances without fill                66,297
+Added, moved, resized                      521, 0, 485 (0.79% added or moved)
+Bus at global route, setup at SS           +73.8 ps
+Bus at global route, hold at FF            +57.9 ps
+Completion outputs at global route, SS     +228.7 ps
+Router violations by pass                  4,052, 147, 57, 1, 1, 0
+Detailed routing time, 8 threads           44 min, peak 28.4 GB
+=========================================  ==================================
+
+The 485 resized cells are hold cells of the bus turned into buffers of their
+own width in place. The count check passed all six items (no clock buffer,
+inverter or gate changed, 78,384 grid shapes unchanged, 780 other pins
+unchanged, outline unchanged) and failed on its copy with one clock buffer
+moved. The revision B floorplan check passed, with 521 pins on the east
+edge.
+
+Sign-off ended ``SIGNOFF FAIL atu_revb``, 19 checks passing. Yosys stopped
+on the layout netlist in eight checks (``Cannot add cell `\revb_data_0_0'
+because a signal with the same name was already created``), and
+``parasitics`` missed the 521 bus nets at their drivers: each added buffer
+and its output net had the same name. ``eco/revb.tcl`` now names the nets
+``revb_FIELD_BIT_K_out``, and revision B was made again. Slack and clocks
+read the same misses as the base (setup -20.8 ps on the same 67 endpoints,
+port skew 52.2 ps, sink slew 87.4 ps).
+
+Revision B, second ECO
+----------------------
+
+The same steps with the renamed nets gave the same figures (521 added, 0
+moved, 485 resized; router passes 4,052, 147, 57, 1, 1, 0), the count check
+and the floorplan check passed again, and the views of revision B passed
+their acceptance at SS, TT and FF. ``signoff run signoff/atu_revb.toml -j 13
+-v`` passed routing, DRC, LVS, equiv, rtl, structure, crossings, gatesim,
+parasitics, electrical, IR and power. Setup missed by 20.8 ps on the base's
+67 endpoints. ``frozen`` kept ports, logic, clock tree, placement, pins and
+pin order unchanged and failed only because its ``except`` entry
+``revb_*`` matched no change. With that entry removed from
+``signoff/atu_revb.toml``, ``signoff run --only frozen`` passed. The clock
+check of that run had not ended when this record was written.

@@ -176,8 +176,8 @@ reason = "read data and status held by the core side until the request level fal
 start = "build/flow/atu_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["host_rsp_data*", "host_rsp_tag*", "revb_*"]
-reason = "revision B moves host_rsp_data and host_rsp_tag to the upper east edge and adds the buffers and repair cells of that bus, all named revb_*"
+except = ["host_rsp_data*", "host_rsp_tag*"]
+reason = "revision B moves host_rsp_data and host_rsp_tag to the upper east edge. The buffers that it adds on that bus, all named revb_*, change none of the kept views, so they need no entry"
 
 # Hand-off views of revision B
 # make views-copy VIEWS_REVISION=revb copies the abstract and the timing models from the built views.

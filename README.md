@@ -112,11 +112,21 @@ first ECO added 521 cells and moved none (0.79% of 66,297 instances), turned
 changed) and fails on its bad copy, and the revision B floorplan check
 passes with 521 pins on the east edge.
 
-Its sign-off run failed `parasitics`: each added buffer and its output net
-had the same name, which a netlist cannot hold, so the 521 nets lost their
-parasitics at the driver. The ECO now names the nets apart, and revision B
-is being made again from it; the figures of that run are not in yet. The
-views of revision B in `views/revb` come from the first ECO.
+Its first sign-off run failed `parasitics` and eight checks whose tools
+read the layout netlist: each added buffer and its output net had the same
+name, which a netlist cannot hold. The ECO now names the nets apart, and
+revision B was made again from it with the same figures. Its second sign-off
+(`signoff run signoff/atu_revb.toml -j 13 -v`) passes routing, DRC, LVS,
+equivalence, gate-level, parasitics, electrical, IR and power, and misses
+setup by 20.8 ps on the base's 67 endpoints. `frozen` failed only on an
+`except` entry, `revb_*`, that matched no change; the entry is removed and
+`signoff run --only frozen` then passed. Its clock check was still running
+when these figures were taken. The views of revision B are copied from the
+second ECO into `views/revb` and pass their acceptance at SS, TT and FF
+(`make views-accept VIEWS_REVISION=revb`).
+
+Release 1.0 is not made: neither revision signs off, so `signoff run
+--release` has not been run.
 
 ## Tools
 
