@@ -219,4 +219,6 @@ parasitics, electrical, IR and power. Setup missed by 20.8 ps on the base's
 pin order unchanged and failed only because its ``except`` entry
 ``revb_*`` matched no change. With that entry removed from
 ``signoff/atu_revb.toml``, ``signoff run --only frozen`` passed. The clock
-check of that run had not ended when this record was written.
+check read the base's misses (port register skew 52.2 ps at SS, sink slew
+87.4 ps at TT), and the verdict was ``SIGNOFF FAIL atu_revb (not signed off):
+27 passed; failed: frozen, slack, clocks, record``.

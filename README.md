@@ -48,7 +48,7 @@ run's record is `runs/r13_rebuild_and_eco.rst`.
 | Mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 17 of 20 (85%) | r13 |
 | Gate-level runs | pass | 24 of 24 | r13 |
 | Hold cells | | 2,830 after global route (1,592 on scan hops, 1,238 on inputs) | r13 (`scripts/hold_classes.tcl`) |
-| Revision B | signs off by ECO | 521 cells added, 0 moved (0.79%), 485 resized, routed to 0 violations; sign-off below | r13 |
+| Revision B | signs off by ECO | 521 cells added, 0 moved (0.79%), 485 resized, routed to 0 violations; `SIGNOFF FAIL` on the base's setup and clock misses and one stale frozen entry | r13 |
 
 What is closed: the specification and its review, the protocol models, the
 RTL of every unit, review cases S1, S2, S5 and S8 in the bench, coverage and
@@ -120,8 +120,10 @@ revision B was made again from it with the same figures. Its second sign-off
 equivalence, gate-level, parasitics, electrical, IR and power, and misses
 setup by 20.8 ps on the base's 67 endpoints. `frozen` failed only on an
 `except` entry, `revb_*`, that matched no change; the entry is removed and
-`signoff run --only frozen` then passed. Its clock check was still running
-when these figures were taken. The views of revision B are copied from the
+`signoff run --only frozen` then passed. Its clock check misses as the
+base's does (port register skew 52.2 ps, sink slew 87.4 ps), since revision
+B keeps the base's clock tree. The `sdc` check's input and output delay
+items pass at every corner against revision B's budgets of 52% and 48%. The views of revision B are copied from the
 second ECO into `views/revb` and pass their acceptance at SS, TT and FF
 (`make views-accept VIEWS_REVISION=revb`).
 
