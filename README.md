@@ -115,7 +115,7 @@ passes with 521 pins on the east edge.
 Its first sign-off run failed `parasitics` and eight checks whose tools
 read the layout netlist: each added buffer and its output net had the same
 name, which a netlist cannot hold. The ECO now names the nets apart, and
-revision B was made again from it with the same figures. Its second sign-off
+revision B was made again from it (commit 7203a26) with the same figures. Its second sign-off
 (`signoff run signoff/atu_revb.toml -j 13 -v`) passes routing, DRC, LVS,
 equivalence, gate-level, parasitics, electrical, IR and power, and misses
 setup by 20.8 ps on the base's 67 endpoints. `frozen` failed only on an
