@@ -23,6 +23,7 @@ r11    ce217f4    detailed route, 0  0.0       0.0       met      0         16,9
 r12    ddd13fe    sign-off           -15.6     -41.9     -3.4     0         0       8,798
 r13    a248c9b    sign-off, ECO      -23.4     -754      +3.9     0         0       8,798
 r14    7fc066f    sign-off, ECO      +1.1      0         +1.5     0         0       8,806
+r15    17fc267    sign-off, clean    +1.1      0         +1.5     0         0       8,806
 =====  =========  =================  ========  ========  =======  ========  ======  ===========
 
 Records
@@ -45,3 +46,4 @@ Records
    r12_signoff
    r13_rebuild_and_eco
    r14_clock_mending_eco
+   r15_clean_checkout

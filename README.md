@@ -8,52 +8,55 @@ ordered against the completions and forwarded to the device before the host is
 told they are done. The block is one flat level, `atu`, on the ASAP7 kit at
 1.1 GHz, with about 53,000 standard cells and ten SRAM macros.
 
-<img src="runs/final_r14.png" width="300" alt="Layout of atu, run r14">
+<img src="runs/final_r15.png" width="300" alt="Layout of atu, run r15">
 
-The picture is the final layout of run r14 (commit 7fc066f), after the timing
-ECO: the four translation cache ways in two columns beside the device pins on
+The picture is the final layout of run r15 (a clean checkout of commit
+17fc267), after the timing ECO: the four translation cache ways in two columns beside the device pins on
 the west edge, the invalidation queue and pending-table banks along the north,
 the response capture in a band of rows under its pins at the north-east, and
 the walk cache pair on the east.
 
 ## Status
 
-Both revisions are **signed off**. Run r14 kept r13's routed layout and
-reran the timing ECO stage, which now mends the clock tree where it broke the
-clock limits and gives the failing fill registers a later clock, then fill,
-GDS, the views, revision B and sign-off. `make signoff FLOW_THREADS=8
-SIGNOFF_FLAGS=--record` at commit 7a9d5ba ran `signoff run` whole on
-`signoff/atu.toml` and `signoff/atu_revb.toml`, with the lock compared, and
-recorded the figures in `runs/signoff.csv`; its verdicts are `SIGNOFF PASS`
-for both, and the own checks and the views acceptance of both revisions
-passed, each own check failing on its bad copy. That run used the build
-folder, whose stages were built from the same inputs (each stage is redone
-when the content of its inputs changes), not a clean checkout. Nothing is
-pending in `signoff/pending`. The RTL is frozen (see `doc/plan.rst`, section
+Both revisions are **signed off**. Run r15 is `make FLOW_THREADS=8 signoff`
+from a clean checkout of commit 17fc267 with an empty build folder: it
+rebuilt every stage from synthesis to the GDS of both revisions and their
+views, ran `signoff run` whole on `signoff/atu.toml` and
+`signoff/atu_revb.toml`, and gave `SIGNOFF PASS` for both, with their
+figures compared with `runs/signoff.csv` by the `record` check; the own
+checks and the views acceptance of both revisions passed, each own check
+failing on its bad copy. The clone stood where the locked limits were not
+beside it, so `lock` had nothing to compare there; `signoff lock` and the
+`lock` check of both configurations passed in the main checkout at the same
+commit. Its layout equals that of run r14 (r13's routed layout with the
+mended timing ECO) byte for byte in the final DEF of both revisions, so
+r14's figures, recorded in `runs/signoff.csv`, are r15's. Nothing is pending
+in `signoff/pending`. The RTL is frozen (see `doc/plan.rst`, section
 "RTL freeze"); its one change since, for review case S1, names its test. The
-figures below come from run r14 unless the row names another run, and the
-run's record is `runs/r14_clock_mending_eco.rst`.
+figures below come from run r15 unless the row names another run; its record
+is `runs/r15_clean_checkout.rst`, and how the layout was reached is in
+`runs/r14_clock_mending_eco.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit latency | at most 6 cycles | 5 cycles | r14 (sign-off bench) |
-| Hit throughput | 100% | 100% | r14 (sign-off bench) |
-| Core clock at SS, 0.63 V, 100 C | 909 ps | met, setup +1.1 ps in `func` | r14 |
-| Hold at FF | met | met, worst +1.5 ps | r14 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; no judged DRC rule broken | r14 |
-| Slew and load | 0.32 ns, 23.04 fF | worst 0.3075 ns and 16.36 fF, no miss | r14 |
-| Outline | 1.25:1, die at most 34,042 um2 | core 161.568 x 201.960 um, die 165.024 x 206.280 um (34,041 um2) | r04, r14 |
-| Utilization at the floorplan | 50% | 50.2% | r13 (same floorplan in r14) |
-| SLVT share | at most 32% of cells | 13.5% | r14 (`make vt-share` in `make signoff`) |
-| Static IR drop | at most 3% per rail | VDD 1.03%, VSS 1.09% | r14 (sign-off `ir`) |
-| Signal layers | M1 to M7, one third of M7 free | 864 of 2,579 M7 tracks reserved (33.5%), no signal shape in them | r14 |
-| Clock tree | sink slew 60 ps, port register skew 45.5 ps | sink slew 49.0 ps at TT, port register skew 38.5 ps at FF (38.3 ps at SS) | r14 (sign-off `clocks`) |
-| Power | | 65.8 mW at TT on the workload, 41.9 mW in the macros, 9.6 mW in the clock network | r14 |
-| Line and branch coverage | at least 90% | 99.8% and 99.5% | r14 |
-| Mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 17 of 20 (85%) | r14 |
-| Gate-level runs | pass | 24 of 24 | r14 |
-| Hold cells | | 2,830 after global route (1,592 on scan hops, 1,238 on inputs), 149 more in the timing ECO | r13, r14 |
-| Revision B | signs off by ECO | 521 cells added, 0 moved (0.79%), 488 resized, routed to 0 violations; `SIGNOFF PASS`, setup +1.0 ps, port register skew 38.1 ps, IR 1.46% | r14 |
+| Hit latency | at most 6 cycles | 5 cycles | r15 (sign-off bench) |
+| Hit throughput | 100% | 100% | r15 (sign-off bench) |
+| Core clock at SS, 0.63 V, 100 C | 909 ps | met, setup +1.1 ps in `func` | r15 |
+| Hold at FF | met | met, worst +1.5 ps | r15 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 opens, 0 shorts; no judged DRC rule broken | r15 |
+| Slew and load | 0.32 ns, 23.04 fF | worst 0.3075 ns and 16.36 fF, no miss | r15 |
+| Outline | 1.25:1, die at most 34,042 um2 | core 161.568 x 201.960 um, die 165.024 x 206.280 um (34,041 um2) | r04, r15 |
+| Utilization at the floorplan | 50% | 50.2% | r13 (same floorplan in r15) |
+| SLVT share | at most 32% of cells | 13.5% | r15 (`make vt-share` in `make signoff`) |
+| Static IR drop | at most 3% per rail | VDD 1.03%, VSS 1.09% | r15 (sign-off `ir`) |
+| Signal layers | M1 to M7, one third of M7 free | 864 of 2,579 M7 tracks reserved (33.5%), no signal shape in them | r15 |
+| Clock tree | sink slew 60 ps, port register skew 45.5 ps | sink slew 49.0 ps at TT, port register skew 38.5 ps at FF (38.3 ps at SS) | r15 (sign-off `clocks`) |
+| Power | | 65.8 mW at TT on the workload, 41.9 mW in the macros, 9.6 mW in the clock network | r15 |
+| Line and branch coverage | at least 90% | 99.8% and 99.5% | r15 |
+| Mutants | 85% of all, 70% in control | 26 of 30 (86.7%), 17 of 20 (85%) | r15 |
+| Gate-level runs | pass | 24 of 24 | r15 |
+| Hold cells | | 2,830 after global route (1,592 on scan hops, 1,238 on inputs), 149 more in the timing ECO | r13, r15 |
+| Revision B | signs off by ECO | 521 cells added, 0 moved (0.79%), 488 resized, routed to 0 violations; `SIGNOFF PASS`, setup +1.0 ps, port register skew 38.1 ps, IR 1.46% | r15 |
 
 What is closed: the specification and its review, the protocol models, the
 RTL of every unit, review cases S1, S2, S5 and S8 in the bench, coverage and
@@ -62,7 +65,8 @@ placement with the response capture under its pins, scan chains grouped by
 clock gate, the clock tree, global and detailed routing to zero violations,
 the timing ECO stage through its own detailed route to zero violations, fill
 and GDS, revision B by ECO, the hand-off views of both revisions with their
-acceptance at a small top at SS, TT and FF, and sign-off of both revisions.
+acceptance at a small top at SS, TT and FF, sign-off of both revisions, and
+`make signoff` from a clean checkout (run r15).
 
 Weaknesses, each written down with its cause:
 
@@ -102,7 +106,7 @@ half of the east edge, with their input budget at 52% and the completion's
 output budget at 48%, by an ECO on the base's final layout (`make revb`,
 `eco/revb.tcl` and `eco/revb_route.tcl`). Its constraints are
 `constraints/atu_revb_func.sdc` and `constraints/atu_revb_shift.sdc`, and its
-sign-off configuration is `signoff/atu_revb.toml`. On r14's final layout the
+sign-off configuration is `signoff/atu_revb.toml`. On r15's final layout the
 ECO added 521 cells and moved none (0.79% of 66,341 instances), turned 488
 hold cells of the bus into buffers in place, met the bus at global route
 (setup +73.6 ps at SS, hold +57.5 ps at FF), kept the wires of every clock
@@ -113,10 +117,10 @@ edge. Its sign-off passes with `frozen` (ports, logic, clock tree,
 placement, pins, pin order, outline and the M8 and M9 grid unchanged), and
 the `sdc` check's input and output delay items hold at every corner against
 revision B's budgets of 52% and 48%. The views of revision B are copied
-from r14 into `views/revb` and pass their acceptance at SS, TT and FF
+from r14 into `views/revb`, byte for byte those that r15 rebuilt, and pass their acceptance at SS, TT and FF
 (`make views-accept VIEWS_REVISION=revb`).
 
-Revision B's figures, from the same `make signoff` run at commit 7a9d5ba:
+Revision B's figures, from the same `make signoff` run (r15, commit 17fc267):
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -164,7 +168,10 @@ committed.
 | Wire length | 520,130 um | 571,897 um |
 
 The figures come from `make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record`
-at commit 7a9d5ba (run r14).
+at commit 7a9d5ba (run r14). Run r15, `make FLOW_THREADS=8 signoff` from a
+clean checkout of commit 17fc267, rebuilt the same layout, GDS aside from
+its date, and views byte for byte, and its sign-off reports give the same
+figures.
 
 ## Tools
 
@@ -188,7 +195,7 @@ Icarus Verilog and GNU make. The protocol models need Debian's `rumur`.
 | `make views-copy` | copies the built abstract and timing models into `views/base` (or `views/revb` with `VIEWS_REVISION=revb`) for committing |
 | `make model` | the Murphi models of the shootdown ordering (outside CI) |
 | `make signoff` | rebuilds every stage from a clean checkout to the GDS of both revisions and their views, runs `signoff run` on `signoff/atu.toml` and `signoff/atu_revb.toml`, then the own checks with their bad copies and the views acceptance; fails if any fails |
-| `make signoff FLOW_THREADS=8` | the same at a pinned thread count, as in runs r12 to r14; the stages repeat exactly at a fixed count |
+| `make signoff FLOW_THREADS=8` | the same at a pinned thread count, as in runs r12 to r15; the stages repeat exactly at a fixed count |
 | `scripts/drc_map.py REPORT` | sums a detailed-routing violation report by type, layer, 10 um bin and net |
 
 `build/` is a work area that a clean checkout does not have. Link it to a
