@@ -226,8 +226,9 @@ chip must do the following.
   agent. A walker or queue index whose reply is still missing stays out of
   use. While ``host_rsp_ready`` is low during the reset and the sweep, the host
   holds its response.
-* ``host_rsp_ready`` and ``dev_ack_ready`` stay high for the first few cycles
-  of a core reset, until the reset has passed the synchronizer. A response or
+* ``host_rsp_ready`` and ``dev_ack_ready`` stay high at the first three
+  ``core_clk`` edges after ``core_rst_n`` falls, until the reset has passed the
+  synchronizer. A response or
   acknowledgment that is transferred then is not lost. The agent drops it,
   frees its tag or index, and counts it in ``RSP_DROPPED`` or
   ``ACK_DROPPED`` once the reset has ended. The host and device must not send

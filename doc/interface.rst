@@ -12,7 +12,9 @@ All times are in cycles of ``core_clk`` unless a ring cycle is named. A
 transfer on a valid/ready channel happens at a rising edge where both are
 high. A bit range ``[a:b]`` names bits of the port vector. Reserved fields
 are driven as 0 by the agent and ignored on input. The data of an output
-channel is meaningful only while its valid is high.
+channel is meaningful only while its valid is high. Once an output's valid is
+high, it and its data hold until the transfer. Only a core reset withdraws
+them.
 
 Clocks and resets
 -----------------
@@ -77,10 +79,17 @@ it. The host and device must therefore still answer every read and
 invalidation that they accepted.
 
 After the reset ends, the agent writes every translation cache and walk
-cache set invalid, which takes 256 cycles. ``dev_link_up`` then rises once
-software has set ``CTRL.enable``. Until then the agent accepts nothing on any
-port, as the table below shows, and the ring node answers every access to it
-with a retry status.
+cache set invalid, which takes 256 cycles. ``dev_ack_ready`` rises 261 cycles
+after ``core_rst_n`` rises, one more or less with the phase of the release
+(four cycles for the synchronizer, 256 for the sweep and one to register its
+end), and ``host_rsp_ready`` and ``host_inv_ready`` rise one cycle after it.
+``dev_link_up`` then rises once software has set ``CTRL.enable``. Until then
+the agent accepts nothing on any port, as the table below shows, and the ring
+node answers every access to it with a retry status.
+
+The reset reaches the logic three cycles after ``core_rst_n`` falls. Transfers
+in those cycles are handled as this section describes, and from the fourth
+edge on the ports are as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +184,9 @@ in the cycle after the sweep has ended with ``CTRL.enable`` at 1. Clearing
 While ``dev_link_up`` is low the device must not send requests or grant
 completion credits. When it rises, the device holds no request credits and
 the agent holds no completion credits. The agent then returns 16 request
-credits, one per cycle, and the device grants its completion credits. The
-agent counts up to 255 completion credits, and the device must never grant
-more than that.
+credits, one per cycle, the first two cycles after ``dev_link_up`` is first
+high, and the device grants its completion credits. The agent counts up to
+255 completion credits, and the device must never grant more than that.
 
 The agent returns a request credit when the request leaves its 16-entry
 request buffer for the lookup pipeline. Every accepted request gets exactly
@@ -295,25 +304,25 @@ Device invalidation
      - Description
    * - 4:0
      - ``index``
-     - Queue index, returned in the acknowledgment
+     - Queue index, returned in the acknowledgment. Indices are given in arrival order, 0 to 31 and round again, starting at 0 after every core reset.
    * - 5
      - ``generation``
      - Reset generation, returned in the acknowledgment
    * - 25:6
      - ``pasid``
-     - As in the host invalidation
+     - Copied unchanged from the host invalidation
    * - 61:26
      - ``vpn``
-     - As in the host invalidation
+     - Copied unchanged from the host invalidation
    * - 67:62
      - ``size``
-     - As in the host invalidation
+     - Copied unchanged from the host invalidation
    * - 68
      - ``global``
-     - As in the host invalidation
+     - Copied unchanged from the host invalidation
    * - 69
      - ``leaf_only``
-     - As in the host invalidation
+     - Copied unchanged from the host invalidation
    * - 95:70
      - reserved
      -
@@ -397,7 +406,7 @@ Host invalidation
      - Every PASID
    * - 79
      - ``leaf_only``
-     - Only leaf translations changed. The walk cache is kept.
+     - Only leaf translations changed, and the walk cache is kept. Set only when no changed entry is, or was, a table pointer or PASID entry.
    * - 127:80
      - reserved
      -
@@ -470,8 +479,9 @@ Host read and response
 
 ``host_rsp_data`` holds the eight 64-bit words of the line, word ``i`` in
 bits ``64i+63`` to ``64i``, and ``host_rsp_tag`` returns the read's tag
-unchanged. ``host_rsp_ready`` is high whenever the agent is out of reset and
-its sweep, so the host never needs to hold a response. Each walker has at
+unchanged. ``host_rsp_ready`` is high from one cycle after ``dev_ack_ready``
+rises at the end of a core reset (section "Core reset alone") until the next
+core reset, so the host never needs to hold a response. Each walker has at
 most one read outstanding. The host may answer reads in any order.
 
 Page tables
@@ -567,7 +577,8 @@ completion is sampled on ``dev_cpl`` at edge n + 5, given a completion
 credit. The pipeline accepts one request per cycle and returns one hit per
 cycle, so a stream of hits with enough credits runs at one completion per
 cycle. A request that misses is queued in a 128-entry pending table and
-walked by one of ``NUM_WALKERS`` walkers (24 in this design).
+walked by one of ``NUM_WALKERS`` walkers (24 in this design). The rate at
+which walks start is not specified.
 
 Each entry holds a parity bit over its fields. An entry whose parity fails
 is treated as absent and counted in ``TC_PARITY``. A walk cache entry with a
@@ -634,26 +645,32 @@ A response is forwarded unchanged. A request with ``hop`` above 0 is
 forwarded with ``hop`` less one. A request with ``hop`` 0 is for this node.
 
 The node takes a request for it when it has no access under way and no
-response waiting, and the core is out of reset and its sweep. The packet then
-leaves the ring, and the response (``op`` 2 or 3 with ``hop`` 0, the request's
-``address`` and ``seq``, and for a read the data) leaves later in the first
-cycle in which the node has no packet to forward. Otherwise the node turns
-the request round in place: it forwards the packet in its own slot with
-``op`` made a response, ``status`` 1 and every other field unchanged. The
-master must send a retried request again.
+response waiting, and the core is out of reset and its sweep. Otherwise the
+node turns the request round in place: it forwards the packet in its own slot
+with ``op`` made a response, ``status`` 1 and every other field unchanged. The
+master must send a retried request again. An access stays under way for two
+ring cycles after its response is ready, while the handshake with the core
+returns to idle, so a request for the node in the slot right after a response
+can be returned with retry.
 
-A write response has status 0 and the write data unchanged. A request to an
-address that the table below does not list gets status 2. A read of it
-returns 0 and a write of it does nothing.
+A taken request leaves the ring. Its response (``op`` 2 or 3 with ``hop`` 0,
+the request's ``address`` and ``seq``, and for a read the data) is ready at
+most five ring cycles after the request arrived, counted as the one ring cycle
+of forwarding is. It leaves in the first cycle from then on in which the node
+has no packet to forward. A write takes effect in the core before its response
+leaves the node. A write response carries the write data unchanged, with
+status 0, or status 2 for an address that the table below does not list. A
+read of an unlisted address returns 0 with status 2, and a write of it does
+nothing.
 
 Registers
 ---------
 
 Registers are 32 bits wide. Read-only fields ignore writes and reserved
 fields read as 0. Every register except ``STATUS`` returns to its reset value
-at a core reset. ``STATUS`` shows live state, so the first read that the ring
-node answers after a core reset gives 0x9, or 0xD when the reset generation
-is 1.
+at a core reset. ``STATUS`` shows live state. In the first read that the ring
+node answers after a core reset, bits 2 to 0 read 0x1, or 0x5 when the reset
+generation is 1, and bit 3 shows the invalidation queue.
 
 .. list-table::
    :header-rows: 1
@@ -738,8 +755,14 @@ is 1.
 
 The counters are 48 bits wide and wrap. A write to the low half clears all
 48 bits. An event in the same cycle is counted after the clear, and the
-snapshot of the high half keeps its value. Software sets ``PASID_BASE`` and then
-``CTRL.enable`` after every core reset.
+snapshot of the high half keeps its value. A counter counts its event at most
+four cycles after the event crosses the port.
+
+Software sets ``PASID_BASE`` and then ``CTRL.enable`` after every core reset. A
+``PASID_BASE`` write applies to walks from its response on, and a walk in
+flight during it may use either base. With requests in flight, change the base
+only where one write to ``PASID_BASE_LO`` or ``PASID_BASE_HI`` does it, and
+follow that write with a global invalidation with ``leaf_only`` at 0.
 
 Where requests meet
 -------------------
@@ -764,7 +787,7 @@ Where requests meet
    * - Completions against an invalidation
      - Every request that was sampled on ``dev_req`` up to the cycle in which the purge of the invalidation ended leaves on ``dev_cpl`` before the invalidation leaves on ``dev_inv``. So every request that arrived before the invalidation completes before the device sees it.
    * - A walk completion against a stream of hits
-     - Completions leave oldest first. Once a walk completion is in the completion queue, it leaves ahead of every hit that reaches the end of the pipeline after it.
+     - Hits leave in the order of their requests. Once a walk completion is in the completion queue, it leaves ahead of every hit that reaches the end of the pipeline after it.
    * - Two invalidations at the device
      - Matched by index. Dones still leave in arrival order.
    * - A ring access against a core reset

@@ -111,7 +111,7 @@ starts at most every fourth slot, so lookups keep at least two slots in four
 under any mix of fills and purges. Fills go ahead of new requests, and a
 purge step that a fill has passed takes the next turn, so a stream of fills
 does not starve a purge. A purge of all 256 sets takes about 1,024 cycles
-(0.93 us), however busy the pipeline is.
+(0.93 us) with lookups alone, and up to 2,048 (1.86 us) when fills wait.
 
 Admission and reservations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,8 +506,9 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M8 and M9
-straps. M7 carries no supply, and the vias from M6 to M8 are placed only
-between the reserved M7 stripes. The M5 straps are denser over the regfiles,
+straps. M7 carries a 0.544 um strap in each free lane between the reserved
+stripes, one net a lane, and the vias from M6 to M8 land on these straps. The
+straps take about an eighth of the free M7 tracks. The M5 straps are denser over the regfiles,
 whose supply pins are short M4 shapes.
 
 The SRAM power is the Liberty figure of 1.345 pJ per clock edge, 2.96 mW per
