@@ -48,7 +48,7 @@ signoff: final build/flow/atu_power.toml revb
 	$(MAKE) views VIEWS_REVISION=revb
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	signoff run $(CONFIG_REVB) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks clock-report clock-report-bad floorplan-check-final floorplan-check-final-bad \
+	$(MAKE) -k own-checks clock-report clock-report-bad clock-report-revb floorplan-check-final floorplan-check-final-bad \
 		views-accept views-accept-bad revb-count revb-count-bad floorplan-check-revb || status=1; \
 	$(MAKE) views-accept VIEWS_REVISION=revb || status=1; \
 	exit $$status

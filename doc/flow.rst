@@ -36,11 +36,12 @@ Target                 Result
 ``make final``         fill, supply connection, ``atu_final.odb``, DEF and GDS
 ``make signoff``       ``make final``, revision B, the views of both revisions, the
                        bump feed points, ``signoff run`` on both configurations,
-                       then the own checks with their bad copies and the views
-                       acceptance; ``SIGNOFF_FLAGS=--record`` records the figures
-                       in ``runs/signoff.csv``
+                       then the own checks of both revisions with their bad copies
+                       and the views acceptance; ``SIGNOFF_FLAGS=--record``
+                       records the figures in ``runs/signoff.csv``
 ``make clock-report``  insertion delay, skew at the port registers and clock-pin slew
-                       on the final layout, at each corner and mode
+                       on the final layout, at each corner and mode;
+                       ``make clock-report-revb`` on revision B's
 =====================  ================================================================
 
 Synthesis takes its sources from ``design.json``. To try the flow on other

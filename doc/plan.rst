@@ -599,7 +599,9 @@ Clock power         7.7 mW               Sign-off figure ``clock_power_mw``
 Hold cells          1,500                ``scripts/hold_classes.tcl`` on
                                          ``build/flow/atu_final.odb`` and on
                                          ``build/flow/revb/atu_revb_final.odb``,
-                                         by class (``make hold-cells``)
+                                         by class (``make hold-cells`` on the
+                                         base, ``make own-checks-revb`` on
+                                         revision B)
 Cell area           8,500 um\ :sup:`2`   Sign-off figure ``cell_area_um2``
 Setup and hold      met                  Sign-off, setup at SS and hold at FF in both
                                          modes

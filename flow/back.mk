@@ -50,20 +50,24 @@ $(FLOW_BUILD)/atu_final.gds: $(FLOW_BUILD)/finish.hash
 $(FLOW_BUILD)/atu_final.odb $(FLOW_BUILD)/atu_final.def: $(FLOW_BUILD)/atu_final.gds
 
 # Clock tree report on the final database
-clock-report: $(FLOW_BUILD)/atu_final.odb
+# Revision B's report sets CLOCK_REPORT_SOURCE and CLOCK_REPORT_BUILD to its own database and folder.
+CLOCK_REPORT_SOURCE ?= $(FLOW_BUILD)/atu_final.odb
+CLOCK_REPORT_BUILD ?= $(FLOW_BUILD)
+
+clock-report: $(CLOCK_REPORT_SOURCE)
 	@echo "flow: reporting the clock trees of $<"
 	$(FLOW_ENV) CLOCK_REPORT_DB=$< CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SINK_SLEW_LIMIT=$(CLOCK_SINK_SLEW_LIMIT) \
 		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl
 
 # The clock report must reject a copy whose tree has a weakened buffer
-clock-report-bad: $(FLOW_BUILD)/atu_final.odb
+clock-report-bad: $(CLOCK_REPORT_SOURCE)
 	@echo "flow: reporting a clock tree with one buffer weakened"
-	$(FLOW_ENV) CLOCK_REPORT_DB=$< CLOCK_REPORT_BAD_DB=$(FLOW_BUILD)/clock_report_bad.odb \
+	$(FLOW_ENV) CLOCK_REPORT_DB=$< CLOCK_REPORT_BAD_DB=$(CLOCK_REPORT_BUILD)/clock_report_bad.odb \
 		openroad -no_init -no_splash -exit scripts/clock_report_bad/break.tcl
-	@$(FLOW_ENV) CLOCK_REPORT_DB=$(FLOW_BUILD)/clock_report_bad.odb CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SINK_SLEW_LIMIT=$(CLOCK_SINK_SLEW_LIMIT) \
+	@$(FLOW_ENV) CLOCK_REPORT_DB=$(CLOCK_REPORT_BUILD)/clock_report_bad.odb CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SINK_SLEW_LIMIT=$(CLOCK_SINK_SLEW_LIMIT) \
 		openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl \
-		> $(FLOW_BUILD)/clock_report_bad.log 2>&1; status=$$?; cat $(FLOW_BUILD)/clock_report_bad.log; \
+		> $(CLOCK_REPORT_BUILD)/clock_report_bad.log 2>&1; status=$$?; cat $(CLOCK_REPORT_BUILD)/clock_report_bad.log; \
 	if [ $$status -eq 0 ]; then echo "flow: the clock report passed a weakened tree"; exit 1; fi; \
-	grep -q "worst slew .* [1-9][0-9]* over$$" $(FLOW_BUILD)/clock_report_bad.log \
+	grep -q "worst slew .* [1-9][0-9]* over$$" $(CLOCK_REPORT_BUILD)/clock_report_bad.log \
 		|| { echo "flow: the clock report failed for another reason"; exit 1; }; \
 	echo "flow: the clock report rejected the weakened tree"

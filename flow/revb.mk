@@ -3,7 +3,7 @@
 REVB = $(FLOW_BUILD)/revb
 REVB_SDC = constraints/atu_revb_func.sdc constraints/atu_revb_shift.sdc $(FLOW_SDC)
 
-.PHONY: revb revb-count revb-count-bad floorplan-check-revb
+.PHONY: revb revb-count revb-count-bad floorplan-check-revb clock-report-revb
 
 revb: $(REVB)/atu_revb_final.gds
 
@@ -47,3 +47,7 @@ revb-count-bad: $(FLOW_BUILD)/atu_final.odb $(REVB)/atu_revb_final.odb
 floorplan-check-revb: $(REVB)/atu_revb_final.odb
 	@echo "flow: checking the floorplan of $<"
 	$(FLOW_ENV) FLOORPLAN_REVISION=b FLOORPLAN_STAGE=final FLOORPLAN_DB=$< openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/floorplan_check.tcl
+
+# Clock tree report of revision B, and its rejection of a weakened buffer in a copy of revision B
+clock-report-revb: $(REVB)/atu_revb_final.odb
+	$(MAKE) clock-report clock-report-bad CLOCK_REPORT_SOURCE=$< CLOCK_REPORT_BUILD=$(REVB)

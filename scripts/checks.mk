@@ -4,11 +4,18 @@ CHECKS_BUILD ?= build/checks
 CHECKS_DB ?= $(firstword $(wildcard build/flow/atu_final.odb) build/flow/detail_place.odb)
 CHECKS_CHAINS ?= build/flow/scan_chains.txt
 CHECKS_RTL ?= rtl
+CHECKS_DB_REVB ?= build/flow/revb/atu_revb_final.odb
 HOLD_TARGET ?= 1500
+CHECKS_LAYOUT = scan-shift scan-shift-bad vt-share vt-share-bad hold-cells hold-cells-bad
 
-.PHONY: own-checks scan-shift scan-shift-bad xcheck xcheck-bad vt-share vt-share-bad hold-cells hold-cells-bad
+.PHONY: own-checks own-checks-revb scan-shift scan-shift-bad xcheck xcheck-bad vt-share vt-share-bad hold-cells hold-cells-bad
 
-own-checks: scan-shift scan-shift-bad xcheck xcheck-bad vt-share vt-share-bad hold-cells hold-cells-bad
+own-checks: xcheck xcheck-bad $(CHECKS_LAYOUT) own-checks-revb
+
+# The layout checks again on revision B, each with its bad copy made from revision B
+# Revision B keeps the base's scan chains, so the chain list is the base's.
+own-checks-revb:
+	$(MAKE) -k $(CHECKS_LAYOUT) CHECKS_DB=$(CHECKS_DB_REVB) CHECKS_BUILD=$(CHECKS_BUILD)/revb
 
 # Scan shift through every chain
 scan-shift:

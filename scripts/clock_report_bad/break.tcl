@@ -26,7 +26,8 @@ while {[llength $frontier]} {
 }
 
 # Swap it for the weakest buffer of its flavor
-set weak [regsub {^BUFx[0-9a-z]+_} [[$busiest getMaster] getName] BUFx2_]
+# BUFx2 on a leaf of 30 registers stays under the clock pin limit, so the copy takes the hold buffer HB1xp67.
+set weak [regsub {^BUFx[0-9a-z]+_} [[$busiest getMaster] getName] HB1xp67_]
 puts "clock_report_bad: [$busiest getName] drives $most pins, [[$busiest getMaster] getName] becomes $weak"
 $busiest swapMaster [[ord::get_db] findMaster $weak]
 write_db $::env(CLOCK_REPORT_BAD_DB)

@@ -282,7 +282,7 @@ Icarus Verilog and GNU make. The protocol models need Debian's `rumur`.
 | `make check` | sign-off's lock, design and bench checks |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs change |
 | `make early` | sign-off's constraint and tap checks on the placed database |
-| `make own-checks` | the scan shift, four-state, SLVT share and hold cell count checks, each with its bad input |
+| `make own-checks` | the four-state check, and the scan shift, SLVT share and hold cell count checks on the final layout of each revision (`make own-checks-revb` alone for revision B), each with its bad input made from that layout |
 | `make hold-cells` | counts the hold cells of the final layout by class and fails above `HOLD_TARGET` (1,500, the release 1.1 target); `make hold-cells-bad` must see it fail on a copy with hold buffers added |
 | `make cts`, `make route`, `make timing-eco`, `make final` | the clock tree, routing, timing ECO and GDS stages |
 | `make views`, `make views-accept` | the hand-off views, and their acceptance at a small top |
