@@ -24,11 +24,12 @@ r12    ddd13fe    sign-off           -15.6     -41.9     -3.4     0         0   
 r13    a248c9b    sign-off, ECO      -23.4     -754      +3.9     0         0       8,798
 r14    7fc066f    sign-off, ECO      +1.1      0         +1.5     0         0       8,806
 r15    17fc267    sign-off, clean    +1.1      0         +1.5     0         0       8,806
-r16    ab52c1d    measurement       \-        \-        \-       \-        \-      8,806
-r17    d7358f8    ECO, partial      -2.1      -2.1      +3.6     0         0       8,600
-r18    a11422c    global route      -0.1      -0.1      met      0         \-      \-
-r19    a11422c    global route      0.0       0.0       met      0         \-      \-
-r20    ab52c1d    tree stage        -73.8     \-        \-       \-        \-      \-
+r16    ab52c1d    measurement        \-        \-        \-       \-        \-      8,806
+r17    d7358f8    ECO, partial       -2.1      -2.1      +3.6     0         0       8,600
+r18    a11422c    global route       -0.1      -0.1      met      0         \-      \-
+r19    a11422c    global route       0.0       0.0       met      0         \-      \-
+r20    ab52c1d    tree stage         -73.8     \-        \-       \-        \-      \-
+r21    d9d8290    sign-off, whole    -2.1      -2.1      +3.6     0         0       8,600
 =====  =========  =================  ========  ========  =======  ========  ======  ===========
 
 Records
@@ -57,3 +58,4 @@ Records
    r18_trial_input_lead
    r19_trial_scan_arrival
    r20_trial_gate_copies
+   r21_signoff_by_item

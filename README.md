@@ -19,9 +19,12 @@ the walk cache pair on the east.
 ## Status
 
 Release 1.0 of both revisions is **signed off**, at commit 17fc267. Release
-1.1, which recovers power and area (section "Release 1.1" below), is **open**:
-the flow at the head of `main` builds release 1.1's layout, which is not
-signed off, and the figures in the table below are release 1.0's.
+1.1, which recovers power and area (section "Release 1.1" below), is **open**
+and not signed off: the flow at the head of `main` builds release 1.1's
+layout, whose whole sign-off (run r21, commit d9d8290) gives `SIGNOFF OPEN`
+for both revisions with the items listed in `signoff/pending`, and whose
+hold cell count fails its own check. The table below gives release 1.0's
+figures, from run r15.
 
 Run r15 is `make FLOW_THREADS=8 signoff`
 from a clean checkout of commit 17fc267 with an empty build folder: it
@@ -35,11 +38,14 @@ beside it, so `lock` had nothing to compare there; `signoff lock` and the
 `lock` check of both configurations passed in the main checkout at the same
 commit. Its layout equals that of run r14 (r13's routed layout with the
 mended timing ECO) byte for byte in the final DEF of both revisions, so
-r14's figures, recorded in `runs/signoff.csv`, are r15's. The RTL is frozen
+r14's figures are r15's. The RTL is frozen
 (see `doc/plan.rst`, section "RTL freeze"); its one change since, for review
 case S1, names its test. The figures below come from run r15 unless the row
 names another run; its record is `runs/r15_clean_checkout.rst`, and how the
-layout was reached is in `runs/r14_clock_mending_eco.rst`.
+layout was reached is in `runs/r14_clock_mending_eco.rst`. Release 1.0's
+timing ECO, which mended the clock tree, is kept as
+`eco/timing_eco_release_1_0.tcl`; it runs as `flow/eco.tcl` at commit
+17fc267, and neither make nor CI calls it at the head.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -160,7 +166,7 @@ Revision B's figures, from the same `make signoff` run (r15, commit 17fc267):
 Release 1.0 is the base revision and revision B of run r14 at commit
 7a9d5ba. Both sign off (`SIGNOFF PASS` for `signoff/atu.toml` and
 `signoff/atu_revb.toml` in `make signoff`), nothing is pending, and their
-figures are recorded in `runs/signoff.csv`. `signoff run signoff/atu.toml
+figures are in `runs/signoff.csv` at that commit. `signoff run signoff/atu.toml
 --release` then passed with its release bars met and the record compared
 (30 checks pass), and `signoff run signoff/atu_revb.toml --release`
 passed the same way (31 checks pass). Both release runs were made from the
@@ -168,8 +174,8 @@ same commit and build folder, each with its own `--out`.
 
 What the release holds: the RTL under `rtl/`, the constraints under
 `constraints/` for both revisions and both modes, the LEF abstract and the
-Liberty timing models at SS, TT and FF of each revision under `views/`,
-committed with their generator (`flow/views.tcl` and
+Liberty timing models at SS, TT and FF of each revision under `views/` at
+its commit, committed with their generator (`flow/views.tcl` and
 `flow/views_timing.tcl`, one session a corner) and held to the rebuilt views
 by sign-off's `rebuilt` check, and `doc/integration.rst` for the top. The
 GDS, netlists and SPEF of each revision are built by `make views`, not
@@ -202,7 +208,8 @@ tree as the tree stage builds it, and no clock cell touched by the timing
 ECO. The three sign-off figures are goals in `signoff/atu.toml` and
 `signoff/atu_revb.toml`. The hold cell count is the own check
 `make hold-cells` (scripts/hold_classes.tcl against 1,500), which fails on a
-copy with hold buffers added (`make hold-cells-bad`).
+copy with hold buffers added (`make hold-cells-bad`); `make own-checks-revb`
+counts revision B's the same way, with the SLVT share and the scan shift.
 
 Where release 1.0 spends its power and area is measured in
 `runs/r16_base_split.rst`. The tree stage now moves each clock gate among
@@ -214,56 +221,60 @@ longer touches the tree and checks that it does not.
 
 <img src="runs/final_r17.png" width="300" alt="Layout of atu, run r17">
 
-Run r17 is the first layout of release 1.1 (`make FLOW_THREADS=8 final`, the
-tree stage to the detailed route at commit a11422c and the timing ECO at
-commit d7358f8; record `runs/r17_tree_to_its_loads.rst`). Sign-off ran only
-some of its checks on it (placement, routing, power, parasitics, slack,
-clocks, electrical, goals, equiv and structure), so r17 is not signed off,
-and DRC, LVS, IR drop, the bench, gate-level runs, mutants and the RTL match
-have not been run on it. The base against release 1.0:
+The picture is run r17's final layout, the first of release 1.1
+(record `runs/r17_tree_to_its_loads.rst`). Run r21 rebuilt that layout from
+an empty build folder, with the same figures to the last digit, and signed
+it off whole: `make FLOW_THREADS=8 SIGNOFF_FLAGS=--record signoff` at commit
+d9d8290, with every stage built from the same inputs earlier in the same
+build folder (record `runs/r21_signoff_by_item.rst`). Its verdicts are
+`SIGNOFF OPEN atu` (25 checks pass) and `SIGNOFF OPEN atu_revb` (26 pass),
+and `make signoff` fails on the hold cell count of both revisions.
+`runs/signoff.csv` holds r21's figures. Against release 1.0:
 
-| Figure | Release 1.0 (r15, commit 17fc267) | Release 1.1, r17 (commit d7358f8) | Target |
-|---|---|---|---|
-| Power at TT on the workload | 65.80 mW | 63.03 mW | at most 63.0 mW, missed |
-| Clock power | 9.59 mW | 6.79 mW | at most 7.7 mW, met |
-| Cell area | 8,805.6 um2 | 8,600.4 um2 | at most 8,500 um2, missed |
-| Hold cells in the final layout | 2,977 (1,294 inputs, 1,683 scan hops) | 1,988 (1,317 inputs, 671 scan hops) | at most 1,500, missed |
-| Setup at SS, `func` | +1.1 ps | -2.1 ps on one endpoint | met; missed |
-| Hold at FF | +1.5 ps | +3.6 ps | met |
-| Clock pin slew at TT | 49.0 ps (after the ECO's mending) | 46.0 ps (as the tree stage built it) | 60 ps, met |
-| Port register skew at SS | 38.3 ps (after the ECO's mending) | 46.3 ps, 12 response capture registers over | 45.5 ps, missed |
-| Slew at SS | 0.3075 ns | 0.3306 ns on one scan input | 0.32 ns, missed |
+| Figure | 1.0 base (r15, commit 17fc267) | 1.1 base (r21, commit d9d8290) | 1.0 revision B (r15) | 1.1 revision B (r21) | Target |
+|---|---|---|---|---|---|
+| Power at TT on the workload | 65.80 mW | 63.03 mW | 67.6 mW | 64.88 mW | at most 63.0 mW, missed |
+| Clock power | 9.59 mW | 6.79 mW | 9.6 mW | 6.82 mW | at most 7.7 mW, met |
+| Cell area | 8,805.6 um2 | 8,600.4 um2 | 8,858.8 um2 | 8,653.6 um2 | at most 8,500 um2, missed |
+| Hold cells in the final layout | 2,977 | 1,988 (1,317 inputs, 671 scan hops) | not counted | 1,988 | at most 1,500, missed |
+| Setup at SS, `func` | +1.1 ps | -2.1 ps on one endpoint | +1.0 ps | -2.1 ps, the same endpoint | met; missed |
+| Hold at FF | +1.5 ps | +3.6 ps | +1.5 ps | +3.6 ps | met |
+| Clock pin slew at TT | 49.0 ps (after the ECO's mending) | 46.0 ps (as the tree stage built it) | 49.0 ps | 46.0 ps | 60 ps, met |
+| Port register skew | 38.3 ps at SS (after the ECO's mending) | 46.3 ps at SS, 12 registers over; met at TT and FF | 38.1 ps | 51.3 ps at SS, 48.4 at TT, 47.3 at FF | 45.5 ps, missed |
+| Slew at SS | 0.3075 ns | 0.3306 ns on one scan input | met | 0.3306 ns, the same pin | 0.32 ns, missed |
+| SLVT share | 13.5% | 13.3% | not measured | 13.2% | at most 32%, met |
+| Worst static IR drop | 1.09% | 0.95% | 1.46% | 1.32% | at most 3%, met |
 
-Open items of release 1.1, each listed in `signoff/pending`:
+DRC, LVS, the bench, coverage, mutants, gate-level runs, both equivalence
+checks, the constraints checks and, for revision B, `frozen` (521 cells
+added, none moved) and `make revb-count` pass on r21. Each miss is a row of
+`signoff/pending`, keyed by the item that fails, with its figure and cause:
 
 - Setup misses by 2.1 ps at SS on one endpoint of the PASID compare family
-  (`u_shootdown/walk_pasid_q[2]` to `u_walk_ctl/fill_vpn[29]`); the tree
+  (`u_shootdown/walk_pasid_q[2]` to `u_walk_ctl/fill_vpn[29]`). The tree
   stage picks the registers that get a later clock on placement estimates,
   and this one was not among them.
 - Twelve response capture registers stand 46.3 ps after the mean at SS,
-  against 45.5 ps. Trial r18 (`runs/r18_trial_input_lead.rst`, not in the
-  flow) hangs the input capture leaves ahead of the mean: at 20 ps it keeps
-  the port registers within -29 to +25 ps at SS on the global route
-  estimates and takes the input hold class from 1,311 to 1,054, and at 35 ps
-  to 829 but past the bar at SS.
-- One scan input has a 330.6 ps edge at SS on a hop that the leaf order made
-  long.
-- Power is 0.03 mW over its goal and cell area 100 um2 over. Power recovery
-  in the timing ECO gained 14 um2 and left the router stuck at 207
-  violations (r17's first ECO try), so it was taken out of the stage.
-- 1,988 hold cells against 1,500, so `make hold-cells`, and with it
-  `make own-checks` and `make signoff`, fail. The scan hop class fell from
-  1,683 to 671 with the leaf order; ordering the leaves by clock arrival
-  (trial r19, `runs/r19_trial_scan_arrival.rst`) needed more cells, not
-  fewer. The input class is the larger half.
-- Revision B, made again by its ECO on r17's base (521 cells added, none
-  moved, `make revb-count` passing), carries the base's misses and has a
-  wider port register skew (51.3 ps at SS, 179 registers over); its power is
-  64.88 mW against 63.0, clock power 6.82 mW, cell area 8,653.6 um2. It is
-  not signed off on the release 1.1 base.
-- Release 1.1 has no `make signoff` run from a clean checkout, and
-  `runs/signoff.csv` still holds release 1.0's figures, which the `record`
-  check compares against.
+  against 45.5 ps. In revision B, whose response bus makes more of those
+  registers port registers, the skew is over the bar at every corner (51.3 ps
+  at SS, 179 registers over); the cause of its extra 5 ps is not traced.
+  Trial r18 (`runs/r18_trial_input_lead.rst`, not in the flow) hangs the
+  input capture leaves ahead of the mean: at 20 ps it keeps the port
+  registers within -29 to +25 ps at SS on the global route estimates and
+  takes the input hold class from 1,311 to 1,054, and at 35 ps to 829 but
+  past the bar at SS.
+- One scan input has a 330.6 ps edge at SS, in both modes, on a hop that the
+  leaf order made long.
+- Power is 0.03 mW over its goal in the base and 1.88 mW in revision B, and
+  cell area 100 um2 and 154 um2 over. Power recovery in the timing ECO gained
+  14 um2 and left the router stuck at 207 violations (r17's first ECO try),
+  so it was taken out of the stage.
+- 1,988 hold cells against 1,500 in each revision, so `make hold-cells` and
+  `make own-checks-revb`, and with them `make own-checks` and
+  `make signoff`, fail. The scan hop class fell from 1,683 to 671 with the
+  leaf order; ordering the leaves by clock arrival (trial r19,
+  `runs/r19_trial_scan_arrival.rst`) needed more cells, not fewer. The input
+  class is the larger half.
 
 Release 1.0 stays buildable from commit 17fc267.
 
