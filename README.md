@@ -301,7 +301,7 @@ Icarus Verilog and GNU make. The protocol models need Debian's `rumur`.
 | `make views-copy` | copies the built abstract and timing models into `views/base` (or `views/revb` with `VIEWS_REVISION=revb`) for committing |
 | `make model` | the Murphi models of the shootdown ordering (outside CI) |
 | `make signoff` | rebuilds every stage from a clean checkout to the GDS of both revisions and their views, runs `signoff run` on `signoff/atu.toml` and `signoff/atu_revb.toml`, then the own checks with their bad copies and the views acceptance; fails if any fails |
-| `make signoff FLOW_THREADS=8` | the same at a pinned thread count, as in runs r12 to r15; the stages repeat exactly at a fixed count |
+| `make signoff FLOW_THREADS=8` | the same at a pinned thread count, as in runs r12 to r15 and r21; the stages repeat exactly at a fixed count |
 | `scripts/drc_map.py REPORT` | sums a detailed-routing violation report by type, layer, 10 um bin and net |
 
 `build/` is a work area that a clean checkout does not have. Link it to a
