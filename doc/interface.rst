@@ -82,7 +82,10 @@ After the reset ends, the agent writes every translation cache and walk
 cache set invalid, which takes 256 cycles. ``dev_ack_ready`` rises 261 cycles
 after ``core_rst_n`` rises, one more or less with the phase of the release
 (four cycles for the synchronizer, 256 for the sweep and one to register its
-end), and ``host_rsp_ready`` and ``host_inv_ready`` rise one cycle after it.
+end), and ``host_rsp_ready`` rises one cycle after it. ``host_inv_ready``
+rises in the same cycle as ``host_rsp_ready``, unless queue index 0 is still
+at the device, in which case it waits for that index's acknowledgment and
+rises a few cycles after it has arrived.
 ``dev_link_up`` then rises once software has set ``CTRL.enable``. Until then
 the agent accepts nothing on any port, as the table below shows, and the ring
 node answers every access to it with a retry status.
